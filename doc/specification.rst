@@ -1,0 +1,458 @@
+Suncheon-AOD specification
+==========================
+
+Suncheon-AOD estimates the angle of departure of an 802.11az ranging NDP.
+It takes the HE-LTF bins of one 80 MHz segment from the receive FFT,
+removes the P-matrix cover of up to eight AP transmit antennas, corrects
+each transmit channel for its cyclic shift and the AP array's calibrated
+phase, builds the 8x8 spatial covariance, scans a 512-point
+azimuth/elevation grid for the peak of the Bartlett spectrum, and refines
+the peak by parabolic interpolation on each axis. The result (azimuth,
+elevation, peak power and flags) leaves on a valid/ready port to the
+location engine.
+
+The block is one flat level, ``aod``, on ASAP7, with the core clock at
+1.12 GHz. Ports, registers and the ring protocol are given in the interface
+specification. This document gives the function, the number formats, the
+schedule, clocking and resets, test and the floorplan.
+
+The bit-exact reference model (``model/aod_model.py``) follows this text.
+Where the two differ, the difference is a bug in one of them.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   fft_* -> separation -> channel store (8 x 256x64)
+                                 |
+   calibration table (3 x 256x64) -> correction -> covariance (flops)
+                                                       |
+   steering table (2 x 256x128) --------------> beamscan lanes -> peak
+                                                       |
+                                       refinement -> res_*
+
+Firmware loads the calibration table, the steering table and the
+configuration over the register ring (``rng_*``) and then sets the enable
+bit. From then on every whole NDP that arrives while the estimator is idle
+gives one result.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - function
+   * - separation
+     - ``aod_sep``
+     - sequence check, P-matrix add/subtract into the channel store, block exponent
+   * - correction
+     - ``aod_cor``
+     - one complex multiplier, channel times calibration coefficient, shift to the block exponent
+   * - covariance
+     - ``aod_cov``
+     - two complex MACs, 36 accumulators, normalization of R to 16 bits
+   * - beamscan
+     - ``aod_bsc``, ``aod_lane``
+     - steering fetch, quadratic form per grid point, peak search
+   * - refinement
+     - ``aod_ref``, ``aod_div``
+     - neighbours of the peak, parabolic offset on each axis, result word
+   * - sequencer
+     - ``aod_seq``, ``aod_regs``
+     - phases, configuration and status, table-load arbitration
+   * - ring
+     - ``aod_ring``, ``aod_cdc``
+     - ring node in ``rng_clk``, four-phase handshake into ``clk``
+   * - pass-through
+     - ``aod_pt``
+     - one register stage of the soft-bit bus in ``bus_clk``
+
+SRAMs, clock gates and synchronizers are used only through the wrappers
+``aod_sram_256x64``, ``aod_sram_256x128``, ``aod_icg``, ``aod_sync`` and
+``aod_rst_sync``. The number of beamscan lanes is the package parameter
+``LANES`` (``aod_pkg``).
+
+Numerics
+--------
+
+All arithmetic is two's complement. ``>>>`` is an arithmetic right shift,
+which rounds toward minus infinity. ``bitlen(x)`` of a non-negative integer
+is the number of bits needed to write it (``bitlen(0) = 0``). ``mag(v)`` of
+a signed value is ``v`` for ``v >= 0`` and ``-v - 1`` otherwise (the value
+XOR its sign), so ``v`` lies in ``[-2^b, 2^b - 1]`` exactly when
+``mag(v) < 2^b``.
+
+Configuration
+~~~~~~~~~~~~~
+
+``A`` is the number of AP transmit antennas (1 to 8), ``S`` the number of
+HE-LTF symbols (1, 2, 4, 6 or 8, with ``A <= S``), ``G`` the number of tone
+groups (1 to 245) and ``ORDER`` the bin order. All four come from the
+configuration registers and are fixed while an NDP is received or
+estimated.
+
+Tone groups and bin order
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The NDP's HE-LTF is sampled on every fourth data tone of the 80 MHz
+segment. Tone group ``g`` is the subcarrier
+
+.. code-block:: text
+
+   k(g) = 4g - 488     for g = 0 .. 121    (-488 .. -4)
+   k(g) = 4g - 484     for g = 122 .. 244  (4 .. 492)
+
+``fft_tone`` carries ``k`` and ``fft_sym`` the HE-LTF symbol index ``n``.
+The bins of one NDP must arrive in exactly one of two orders:
+
+- ``ORDER = 0``, symbol-major: all tone groups of symbol 0 in ascending
+  ``g``, then all of symbol 1, and so on.
+- ``ORDER = 1``, tone-major: symbols 0 to ``S-1`` of group 0, then of
+  group 1, and so on.
+
+The natural FFT output order (DC upward, then the negative tones) is not
+accepted. An NDP has ``S*G`` bins, and its first bin is always
+``(n = 0, g = 0)`` in both orders.
+
+Sequence check
+~~~~~~~~~~~~~~
+
+Separation compares each accepted bin with the next expected
+``(n, k(g))``. A bin of ``n = 0`` and ``k = k(0)`` is a start bin. It always
+begins a new NDP, even when it arrives in the middle of another.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state, bin
+     - action
+   * - start bin, enable set, estimator idle
+     - a new NDP begins with this bin; an NDP that was being received is dropped and counted
+   * - start bin, enable set, estimator busy
+     - the new NDP is discarded whole and counted once
+   * - start bin, enable clear
+     - the NDP is discarded and not counted
+   * - receiving, expected bin
+     - the bin is added; the last bin ends the NDP and starts the estimate
+   * - receiving, any other bin
+     - the NDP is dropped and counted; bins are discarded up to the next start bin
+   * - discarding, any other bin
+     - the bin is discarded
+
+The estimator is busy from the last bin of an NDP until its result has been
+taken (``res_valid`` and ``res_ready`` high together). During that time
+``fft_ready`` does not stall for the estimator: bins are taken and
+discarded. After ``rst_n``, separation discards bins up to the first start
+bin. The enable bit is read at the start bin only.
+
+Each counted drop increments the drop count reported in ``res_flags`` and
+the total in the STATUS register (saturating at 255, cleared only by
+``rst_n``). ``res_flags`` counts the drops between the previous result and
+this one, saturating at 127: the count is copied into the result in the
+cycle in which ``res_valid`` rises and restarts from zero, and a drop in that
+same cycle counts toward the next result.
+
+Separation
+~~~~~~~~~~
+
+A bin holds ``y_r = (I, Q)`` for station antenna ``r`` = 0, 1, with 12-bit
+components. The received HE-LTF symbol ``n`` is ``sum_m P[m][n] h_m``, where
+``P`` is the HE-LTF mapping matrix of IEEE Std 802.11ax-2021, subclause
+27.3.11.10 (HE-LTF field), which reuses the ``P`` matrices of the VHT-LTF
+definition (IEEE Std 802.11-2020, subclause 21.3.8.3.5). Separation forms
+``sum_n conj(P[m][n]) y_n`` for each transmit channel ``m < A`` and leaves
+channels ``m >= A`` at zero. The gain is ``S``, and no division is made.
+
+For ``S`` = 1, 2, 4 and 8 the entries are +1 or -1:
+
+.. code-block:: text
+
+   P4 = [ 1 -1  1  1 ]     P2 = top-left 2x2 of P4
+        [ 1  1 -1  1 ]     P1 = [1]
+        [ 1  1  1 -1 ]     P8 = [ P4  P4 ]
+        [-1  1  1  1 ]          [ P4 -P4 ]
+
+The contribution of bin ``y`` to channel ``m`` is ``P[m][n] * y``, exact.
+
+For ``S = 6`` the entries are ``P6[m][n] = s_n w^(m n)`` with
+``w = exp(-j 2 pi / 6)`` and ``s = (1, -1, 1, 1, 1, -1)``. The contribution
+is ``y`` rotated by ``+60 degrees`` times
+``q = (m n + 3 [s_n = -1]) mod 6``, formed by shift and add and halved:
+
+.. code-block:: text
+
+   t(v) = 2v - (v >>> 2) - (v >>> 6)          (about sqrt(3) v)
+
+   q = 0:  ( x,                     y                    )
+   q = 1:  ( (x - t(y)) >>> 1,      (t(x) + y) >>> 1     )
+   q = 2:  ( (-x - t(y)) >>> 1,     (t(x) - y) >>> 1     )
+   q = 3:  ( -x,                    -y                   )
+   q = 4:  ( (-x + t(y)) >>> 1,     (-t(x) - y) >>> 1    )
+   q = 5:  ( (x + t(y)) >>> 1,      (-t(x) + y) >>> 1    )
+
+Each store component is the 16-bit sum over the NDP's symbols. With 12-bit
+inputs the sum stays within 16 bits for every ``S``, so there is neither
+wrap nor saturation.
+
+Channel store words
+~~~~~~~~~~~~~~~~~~~
+
+The store has one 256-bit word per tone group and station antenna. Bank
+``r`` is four ``256x64`` macros side by side, at address ``g``. Channel
+``m`` holds I at bits ``[32m+15:32m]`` and Q at ``[32m+31:32m+16]``; macro
+``j`` of a bank holds bits ``[64j+63:64j]``. Symbol 0 writes its
+contribution; every later symbol reads, adds and writes back. One bin takes
+one read and one write in each bank, so at most one bin is taken every two
+cycles. A bin whose tone group is still in the read-modify-write pipeline
+is held (``fft_ready`` low) until that write is done, so tone-major order
+loses no term.
+
+Block exponent
+~~~~~~~~~~~~~~
+
+While the last symbol's words are written, separation ORs ``mag(v)`` of
+every I and Q component of every channel of both banks and all ``G`` tone
+groups. The block exponent is ``E_b = bitlen(OR)``, from 0 to 15, so every
+stored component lies in ``[-2^E_b, 2^E_b - 1]``.
+
+Calibration table and correction
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The calibration table holds one 192-bit word per tone group in three
+``256x64`` macros (macro ``j`` holds bits ``[64j+63:64j]``). Coefficient
+``m`` has 12-bit I at ``[24m+11:24m]`` and Q at ``[24m+23:24m+12]``.
+Firmware writes the combined cyclic-shift ramp and array phase of channel
+``m`` at tone group ``g``, already conjugated, scaled so that a unit phasor
+is 2047.
+
+For each tone group, station antenna and channel, correction forms the
+complex product ``p = h c`` of the store value ``h`` and the coefficient
+``c`` at full precision and keeps
+
+.. code-block:: text
+
+   z = sat12(p >>> (E_b + 1))        (I and Q alike; sat12 clamps to -2048 .. 2047)
+
+Only the value ``+2048`` can need the clamp.
+
+Covariance
+~~~~~~~~~~
+
+The 36 entries are numbered in this order: the diagonal ``(i, i)`` for
+``i`` = 0 to 7, then ``(i, j)`` with ``i < j`` in row-major order
+``(0,1), (0,2) ... (0,7), (1,2) ... (6,7)``. Over all tone groups and both
+station antennas:
+
+.. code-block:: text
+
+   R_ii    = sum (zI_i^2 + zQ_i^2)
+   Re R_ij = sum (zI_i zI_j + zQ_i zQ_j)
+   Im R_ij = sum (zQ_i zI_j - zI_i zQ_j)          (R_ij = sum z_i conj(z_j))
+
+Each accumulator is 34 bits and cannot overflow for ``G <= 245``. The 36
+entries are always computed, whatever ``A`` is.
+
+R normalization
+~~~~~~~~~~~~~~~
+
+``M`` is the OR of ``mag(v)`` over the 8 diagonal entries and the real and
+imaginary parts of the 28 others. With ``E_r = bitlen(M)`` and
+``N_r = max(0, E_r - 15)``, every component becomes ``Rn = v >>> N_r``, a
+16-bit value.
+
+Steering table and grid
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid has 32 azimuths and 16 elevations. Point ``p = 32 el + az``
+(azimuth fastest), ``p`` = 0 to 511. The azimuth axis covers a full turn and
+wraps (the neighbours of ``az = 31`` are 30 and 0); the elevation axis does
+not wrap. The steering table holds one 128-bit word per point: weight ``i``
+has 8-bit I at ``[16i+7:16i]`` and Q at ``[16i+15:16i+8]``. Even points are
+in macro 0 and odd points in macro 1, at address ``p >> 1``.
+
+Beamscan
+~~~~~~~~
+
+For each point the lanes evaluate ``P = a^H Rn a`` term by term in the
+entry order above:
+
+.. code-block:: text
+
+   diagonal (i, i):   T = Rn_ii (aI_i^2 + aQ_i^2)
+   other (i, j):      uI = aI_i aI_j + aQ_i aQ_j
+                      uQ = aI_i aQ_j - aQ_i aI_j          (u = conj(a_i) a_j)
+                      T = 2 (uI Re Rn_ij - uQ Im Rn_ij)
+   P = sum of the 36 terms (exact, 40-bit signed)
+
+The peak is the point with the largest ``P``. Among equal values the lowest
+point index wins.
+
+Refinement
+~~~~~~~~~~
+
+With the peak at ``(az, el)`` and ``P0`` its value, the neighbours are
+``P(az-1 mod 32, el)`` and ``P(az+1 mod 32, el)`` on the azimuth axis and
+``P(az, el-1)`` and ``P(az, el+1)`` on the elevation axis. For an axis with
+neighbours ``Pm`` (lower index) and ``Pp`` (higher index):
+
+.. code-block:: text
+
+   D = 2 P0 - Pm - Pp
+   N = Pp - Pm
+   offset = sign(N) floor(|N| 2^9 / D)     if D > 0  (units of 2^-10 step, |offset| <= 512)
+   offset = 0                              if D <= 0
+
+An elevation peak at ``el = 0`` or ``el = 15`` gets elevation offset 0 and
+does not set the no-peak flag. The no-peak flag is set when the azimuth
+``D <= 0``, or when ``0 < el < 15`` and the elevation ``D <= 0``. An all-zero
+NDP therefore gives point 0, offsets 0 and the no-peak flag.
+
+Result
+~~~~~~
+
+.. code-block:: text
+
+   res_az      = ((az << 10) + offset_az) mod 2^15     (5.10 bits, wraps with the azimuth)
+   res_el      = (el << 10) + offset_el                 (4.10 bits)
+   if P0 > 0:  s = max(0, bitlen(P0) - 16)
+               res_pwr_man = P0 >> s
+               res_pwr_exp = s + N_r + 2 E_b + 2
+   else:       res_pwr_man = 0, res_pwr_exp = 0
+   res_flags   = {drops[6:0], no_peak}
+
+``res_pwr_man * 2^res_pwr_exp`` equals ``P0 * 2^(N_r + 2 E_b + 2)``, the
+Bartlett peak with the block exponent and the R shift undone. It is
+proportional to the received power per tone; the factor is fixed by the
+configuration (the separation gain ``S^2``, the calibration scale ``2^22``,
+the steering weights and ``2 G``). Two NDPs 6.02 dB apart therefore give
+results whose ``res_pwr_man * 2^res_pwr_exp`` differ by a factor of four,
+within the mantissa's rounding.
+
+Schedule
+--------
+
+The estimate starts when the last bin of an NDP has been accepted. At
+``G = 245``, ``A = 8`` and three lanes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - phase
+     - work
+     - cycles
+   * - drain
+     - last read-modify-write and block exponent
+     - 10
+   * - correct and covariance
+     - per tone group one read of both banks and the calibration word, 16 corrections hidden behind 36 accumulator updates
+     - 245 x 36 = 8,820
+   * - R normalize
+     - OR scan of 36 entries, shift amount
+     - 40
+   * - beamscan
+     - ceil(512 / LANES) rounds of 36 terms
+     - 171 x 36 = 6,156
+   * - neighbours
+     - 4 points on the lanes
+     - 72
+   * - refine
+     - two divisions
+     - 40
+   * - total
+     -
+     - about 15,140
+
+The bound, from the last accepted bin to ``res_valid``, is 20,000 cycles at
+three lanes (about 18,200 at two and 13,600 at four). The beamscan phase
+scales inversely with the number of lanes. The lane's accumulate loop and
+its peak-compare loop each close in one cycle; every other datapath is
+registered at multiplier and macro outputs.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period
+     - contents
+   * - ``clk``
+     - 892.857 ps (1.12 GHz)
+     - the estimator and all 13 SRAMs
+   * - ``bus_clk``
+     - 1000 ps
+     - the pass-through stage
+   * - ``rng_clk``
+     - 10 ns
+     - the ring node and the ring side of the crossing
+
+The clocks are asynchronous to each other. The only crossing is between
+``rng_clk`` and ``clk`` (four-phase handshake, see the interface
+specification). ``bus_clk`` has no crossing.
+
+Each domain has one active-low asynchronous reset input, synchronized in
+its own domain by two flops and used as a synchronous reset, because the
+ASAP7 scan flops have no asynchronous reset. Every clock gate is open while
+its domain's synchronized reset is asserted, so that the reset reaches all
+registers behind gated clocks.
+
+Every reset must be held low for at least 40 ns. That is four ``rng_clk``
+periods: the ring side's synchronizer of the ``clk`` domain's reset then
+sees it, and so does the ``clk`` side's synchronizer of the ring request.
+A reset takes effect two cycles of its clock after it is asserted and is
+released two cycles after the input rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset alone
+     - effect
+   * - ``rst_n``
+     - The estimator, the registers (configuration back to reset values, enable clear) and the clk side of the crossing are cleared. An NDP in reception or an estimate in progress is lost without a result. ``fft_ready`` and ``res_valid`` are low. The SRAM contents are kept but, with enable clear, are used again only after firmware has set enable. The ring side ends a pending access with the outcome ``aborted``.
+   * - ``bus_rst_n``
+     - ``bus_o_valid`` goes low and ``bus_i_valid`` is ignored. The data register keeps its value.
+   * - ``rng_rst_n``
+     - The ring node and the ring side of the crossing are cleared. ``rng_o_valid`` is low. An access already taken by the clk side completes there; its outcome is lost. After the reset the node neither parses nor forwards words until ``rng_i_valid`` has been low for a cycle.
+
+No port accepts a transfer while the logic behind it is in reset:
+``fft_ready`` is low, ``bus_i_valid`` and ``rng_i_valid`` are ignored, and
+``res_valid``, ``bus_o_valid`` and ``rng_o_valid`` are low.
+
+Modes and test
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - clocks
+     - ``test_mode``
+     - ``scan_en``
+   * - ``func``
+     - 1.12 GHz, 1.0 GHz, 100 MHz
+     - 0
+     - 0
+   * - ``shift``
+     - all 100 MHz
+     - 1
+     - free
+
+The design has full scan with 16 chains (``scan_in[15:0]``,
+``scan_out[15:0]``), each confined to one clock domain: 14 in ``clk``, one in
+``bus_clk`` and one in ``rng_clk``. No chain ends on a synchronizer's first
+stage. The scan ports are in the RTL with the outputs tied low until the
+chains are stitched after placement. With ``test_mode`` high the reset
+synchronizers pass their reset input straight through, so the resets are
+controlled from the pins during test.
+
+Clock gating is used throughout: each unit's clock is gated by its phase,
+each accumulator entry and register bank by its enable, and every SRAM's
+``ce_in`` is low when idle. Every clock gate's test enable is ``scan_en``.
+The pass-through data register is gated by ``bus_i_valid``, and its valid
+flop by a matching gate enabled by ``bus_i_valid`` or ``bus_o_valid``, so
+that all 257 flops see one gate level.
