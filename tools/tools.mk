@@ -1,0 +1,31 @@
+# TOOLS
+SYNTH := gatesyn
+PNR := laypnr
+SIM := poppy
+EQUIV := eqcheck
+
+# The stock layout flow takes the router by its path.
+PNR_EXE := $(shell command -v $(PNR))
+
+# A change of version reruns the stages that a tool serves.
+TOOL_VERSIONS := $(shell $(SYNTH) --version; $(EQUIV) --version)
+
+# SYNTHESIS
+# $(SYNTH_RUN) TOP FILE_LIST SDC OUT_DIR LIBERTY...
+SYNTH_RUN = $(SYNTH) tools/synth.tcl
+
+# EQUIVALENCE
+# $(call equiv_check,FOLDER,NETLIST,STAGES,PORTS_TO_DROP)
+# The reference is the RTL as read. scan_en and test_mode are held at 0, and a
+# dropped output is taken off both sides. Only exit 0 passes.
+define equiv_check
+	rm -rf $1
+	mkdir -p $1/in
+	$(SYNTH) ref --top $(TOP) --threads 2 $(addprefix --lib ,$(LIBS)) $(addprefix --remove-port ,$4) \
+	    -o $1/in/ref.v --findings $1/in/ref.found $(RTL_FILES) > $1/ref.log 2>&1
+	python3 tools/equiv_job.py $1 --top $(TOP) --netlist $2 $(if $3,--stages $3) \
+	    $(addprefix --clock ,$(CLOCKS)) --constant scan_en=0 --constant test_mode=0 \
+	    $(addprefix --drop-port ,$4) $(addprefix --lib ,$(LIBS))
+	cd "$$(realpath $1)" && $(EQUIV) --config job.yaml > equiv.log 2>&1 || { tail -20 equiv.log; exit 1; }
+	grep -m1 'Verdict' $1/equiv.log
+endef
