@@ -332,6 +332,45 @@ the steering weights and ``2 G``). Two NDPs 6.02 dB apart therefore give
 results whose ``res_pwr_man * 2^res_pwr_exp`` differ by a factor of four,
 within the mantissa's rounding.
 
+Accuracy
+~~~~~~~~
+
+The block sees only grid indices; the angles belong to the steering table
+that firmware loads. The model's scenario uses a horizontal uniform circular
+array of eight antennas with a radius of 0.6 wavelength at 5.5 GHz, azimuth
+index ``i`` at ``11.25 i`` degrees and elevation index ``j`` at ``5 j``
+degrees above the array plane. Each steering word is rounded so that
+``|a|^2`` stays as close as possible to ``8 * 127^2``: with plain rounding
+the power differences between the lowest elevation rows (about 0.01%) are
+smaller than the rounding's spread of ``|a|^2`` (0.5%), and 72 of the 512
+points then lost their own peak.
+
+Angle error of the fixed-point chain, from
+``python3 model/aod_float.py --trials 200 --seed 1`` (plane wave, 20 dB SNR
+per bin, 8 antennas, 8 symbols, 245 tone groups, elevation 0 to 75 degrees):
+
+.. list-table::
+   :header-rows: 1
+
+   * - comparison
+     - azimuth RMS / worst (deg)
+     - elevation RMS / worst (deg)
+   * - fixed point against the true angle
+     - 0.13 / 0.28
+     - 0.98 / 5.92
+   * - floating point against the true angle
+     - 0.12 / 0.28
+     - 0.66 / 2.71
+   * - fixed point against floating point
+     - 0.05 / 0.23
+     - 0.82 / 5.02
+
+Above 15 degrees of elevation (``--min-elevation 15``) the fixed-point chain
+is within 0.06 / 0.28 degrees of the floating-point one in azimuth and
+0.07 / 0.30 in elevation. Below 15 degrees the 8-bit steering weights limit
+the elevation (2.4 degrees RMS, 6.9 worst, over 100 trials): the floating
+point chain given the same 8-bit table shows the same loss.
+
 Schedule
 --------
 
@@ -367,7 +406,9 @@ The estimate starts when the last bin of an NDP has been accepted. At
      - about 15,140
 
 The bound, from the last accepted bin to ``res_valid``, is 20,000 cycles at
-three lanes (about 18,200 at two and 13,600 at four). The beamscan phase
+three lanes (about 18,200 at two and 13,600 at four). The design takes at
+most ``36 (G + ceil(512 / LANES) + ceil(4 / LANES)) + 120`` cycles, which the
+testbench checks on every whole NDP. The beamscan phase
 scales inversely with the number of lanes. The lane's accumulate loop and
 its peak-compare loop each close in one cycle; every other datapath is
 registered at multiplier and macro outputs.
