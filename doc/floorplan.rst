@@ -1,0 +1,255 @@
+Suncheon-AOD floorplan
+======================
+
+``aod`` is laid out flat on ASAP7 from the synthesized netlist
+(``build/synth/aod.v``) by the flow in ``flow/``, which runs through global
+placement and the resizer step after it. ``make place`` runs it; ``make -f
+flow/flow.mk picture`` draws the placed design. The router is the one that
+``tools/`` names. Every stage saves its database, and a changed script or
+setting restarts the run at the first stage that reads it.
+
+Outline
+-------
+
+We size the core from the netlist: standard cells and macros at 52% of the
+core, 1.4 wide to 1 high. The height is rounded to a multiple of 2.16 um,
+which is a whole number of rows (0.27 um) and of M4 tracks (0.048 um), so
+macros flush with the north edge keep their M4 pins on track. The width is
+then rounded up to four sites. The hook prints the figures at each run, and
+at RTL freeze they go into ``flow/config.mk`` as ``DIE_AREA`` and
+``CORE_AREA``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - standard cells
+     - 5,671.3 um2
+   * - macros (11 x 702.24, 2 x 1,404.48)
+     - 10,533.6 um2
+   * - core
+     - 209.304 x 149.040 um (31,194.7 um2)
+   * - utilization, ratio
+     - 51.9%, 1.404
+   * - die (2.16 um margin)
+     - 213.624 x 153.360 um
+
+Coordinates below are in microns from the core's lower-left corner.
+
+Macro plan
+----------
+
+The plan follows the data flow. The scripts find each macro by its master
+and its instance name, and compute the positions from the core size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - place
+     - x (orientation)
+     - y
+   * - ``u_sep/u_store_r0_m0`` to ``m3``
+     - north-west
+     - 0 (MY), 29.68 (R0), 46.40 (MY), 76.08 (R0)
+     - 107.04
+   * - ``u_sep/u_store_r1_m0`` to ``m3``
+     - south-west
+     - as bank 0
+     - 0
+   * - ``u_cor/u_cal_m0`` to ``m2``
+     - south-centre
+     - 105.786 (R0), 122.506 (MY), 152.186 (R0)
+     - 0
+   * - ``u_bsc/u_stv_m0``, ``m1``
+     - north-east
+     - 162.904 (MY), 192.584 (R0)
+     - 65.04
+
+- Only R0 and MY are used, so the pins of each macro lie on one vertical
+  edge, on M4. Pairs face their pin edges across a 12.96 um channel and
+  stand back to back otherwise. Calibration macro 0 faces the correction
+  logic to the west of it.
+- Macros that touch the core edge are flush with it, so no short rows are
+  left there. Rows are cut 1.08 um around each macro.
+- Origins are on the manufacturing grid, and the M4 pins of the macros lie
+  on M4 tracks.
+
+The channel is sized for hold repair. A 256x64 macro has 74 inputs; at five
+buffers an input a pair needs about 740 buffers, 43 um2 of HB1xp67 in a
+channel of 10.8 x 42 um (454 um2) inside the keep-outs. The steering pair
+needs 1,380 (80 um2 in 907 um2). The 278 pins of a 256x64 pair leave the
+channel on some 650 vertical tracks of M3, M5 and M7.
+
+Bus corridor and fence
+----------------------
+
+The corridor is macro-free and runs west to east directly below the
+steering table, from y 45.06 to 65.04 (19.98 um, 74 rows). Bank 1 and the
+calibration table end at y 42, so no 42 um macro stands below the steering
+table. The 257 ``bus_i`` and 257 ``bus_o`` pins take one M4 track each, in
+the same bit order on both sides, in a 12.4 um band at the corridor's
+centre, so each bit crosses straight.
+
+The pass-through bank ``u_pt`` (524 cells, 106.9 um2) is held in an exclusive
+fence of 10.692 x 19.44 um at the core's centre (x 99.306 to 109.998, y 45.36
+to 64.80), sized for 50% density. Each half of the crossing gets about
+101 um of wire.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - range
+   * - west (M4)
+     - ``bus_i_*``
+     - corridor band
+   * - west (M4)
+     - ``fft_*``
+     - y 67.20 to 104.88
+   * - east (M4)
+     - ``bus_o_*``
+     - corridor band
+   * - north (M5)
+     - ``res_*``, ``clk``, ``bus_clk``, ``rng_clk``, ``rst_n``, ``bus_rst_n``, ``rng_rst_n``
+     - x 94.96 to 160.744
+   * - south (M5)
+     - ``rng_i_*``, ``rng_o_*``, ``scan_*``, ``test_mode``
+     - x 171.066 to 207.144
+
+Each range stops 2.16 um short of the macros beside it.
+
+Layers and reserved tracks
+--------------------------
+
+Signals use M1 to M7 (the global router from M2), and M8 and M9 carry only
+the supply. Every fourth track of M6 and M7 (track 3 of each group of four in
+the platform's grid, at 0.208 + 0.256k um on both layers) stays free across
+the die:
+
+- The run-time platform copy (``flow/platform.py``, under ``build/``) leaves
+  these tracks out of the track grid.
+- After the grid is built, a routing obstruction of minimum width covers each
+  of them (599 on M6, 834 on M7). The grid generator cuts its straps at
+  obstructions, so they must come after it.
+- The M6 and M7 straps are 0.16 um wide and cover the three free tracks
+  between two reserved ones, with minimum spacing to both. A check after the
+  grid finds no supply shape on a reserved track.
+
+Note that the stock final report step deletes routing obstructions; by then
+the design is routed.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - width (um)
+     - pitch (um)
+     - role
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails
+   * - M5
+     - 0.12
+     - 5.4 (2.7 over SRAMs)
+     - straps; over SRAMs they meet the M4 supply pins
+   * - M6
+     - 0.16
+     - 5.376 (21 periods of 0.256)
+     - straps between reserved tracks
+   * - M7
+     - 0.16
+     - 10.752
+     - straps to the mesh, between reserved tracks
+   * - M8, M9
+     - 1.6
+     - 10.8
+     - mesh; the M9 straps are the block's supply pins
+
+The M6 to M7 vias take a cut pitch of 0.078 um (V6 spacing 0.046 um) and the
+M8 to M9 vias 0.114 um. The platform copy gives M8 and M9 a resistance of
+8.4e-3 and 8.9e-3 kilohm/um, which the stock platform lacks.
+
+The target is a static drop of 3% on each rail (21 mV at 0.70 V), with 3 mW
+for each 256x64 and 5 mW for each 256x128. The analysis proper comes later.
+As an estimate we legalized the placed design and fed the M9 pins: with the
+SRAMs at those figures and the logic at the default activity (55.0 mW in
+all), the worst drop was 5.90 mV on VDD and 5.82 mV on VSS (0.84%).
+
+Taps and padding
+----------------
+
+- Tap cells go in at the platform's distance of 25 um, with one at each end
+  of each row segment (the kit allows 30 um). A check reads all row
+  segments, channels included: all 1,828 have every site within 25 um of a
+  tap.
+- Every combinational cell with four or more inputs (243 masters, taken from
+  Liberty: no clock pin and no state) gets one site of padding on each side.
+  The padding is set in the hook of each stage that legalizes: detailed
+  placement, timing repair after placement, clock tree and global route.
+
+Checks
+------
+
+The run stops with an error on:
+
+- a warning from reading the SDC, such as a name that matches nothing;
+- a ``check_setup`` finding other than an input without delay, where an
+  endpoint reached by a ``set_max_delay`` path counts as constrained;
+- a macro that is not locked, in another orientation, outside the core, off
+  the manufacturing grid or the M4 tracks, in the corridor, overlapping, or
+  named by ``check_placement``;
+- a supply pin without a net, or a grid that ``check_power_grid`` finds cut;
+- a row with a site over 25 um from a tap, or a supply shape on a reserved
+  track.
+
+Clock trunks
+------------
+
+The clock-tree stage will run the upper levels of each tree on M6 and M7.
+We plan to give the trunk nets a non-default rule of double width and
+spacing (``create_ndr``, ``assign_ndr``) and the router's layer range M6 to
+M7 for those nets alone, while the leaves stay on M4 and up. A double-width
+wire fits only on the middle one of the three free tracks, so each 0.256 um
+period carries one trunk wire on each layer.
+
+Results at global placement
+---------------------------
+
+Timing-driven global placement, at the slow corner with the functional
+constraints:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - global placement
+     - after the resizer
+   * - utilization (cells, taps, macros)
+     - 53.1%
+     - 53.1%
+   * - worst setup slack
+     - -122.8 ps
+     - +4.9 ps
+   * - total negative slack
+     - -189.6 ps
+     - 0
+
+The worst path at global placement runs through an adder chain in beamscan
+lane 2 and ends in a full adder that drives 12.7 fF; the resizer buffers it.
+A trial global route on the legalized design left 4 gcell edges over their
+adjusted capacity, each with free tracks.
+
+These figures are with ``TEST_INPUTS_FREE=0``. With the switch at 1, as
+``config.mk`` sets it, the SDC leaves ``scan_en`` without an input delay, the
+SE pins of 135 clock gates have no timed path, and the run stops at the
+first stage.

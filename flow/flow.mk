@@ -1,0 +1,106 @@
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+FLOW_PROJECT := $(patsubst %/,%,$(dir $(FLOW_DIR)))
+
+ifndef PNR_EXE
+-include $(FLOW_PROJECT)/tools/tools.mk
+endif
+
+# RUN SETTINGS
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_WORK ?= $(FLOW_PROJECT)/build/flow
+FLOW_NETLIST ?= $(FLOW_PROJECT)/build/synth/aod.v
+FLOW_SDC ?= $(firstword $(wildcard $(FLOW_PROJECT)/constraints/aod_flow.sdc $(FLOW_PROJECT)/constraints/aod_func.sdc))
+NUM_CORES ?= 4
+
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/aod/base
+FLOW_PLATFORM = $(FLOW_WORK)/platform/asap7
+FLOW_STAMPS = $(FLOW_WORK)/stamps
+
+# Synthesis happens outside the flow: make takes the netlist and SDC copies
+# as old, so that it never tries to make them itself.
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) \
+  OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) \
+  SYNTH_NETLIST_FILES=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
+  -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
+
+.DEFAULT_GOAL := place
+.PHONY: floorplan place place-views place-timing picture clean check-inputs
+
+check-inputs:
+	@test -n "$(PNR_EXE)" || { echo "flow: PNR_EXE is not set (tools/tools.mk)"; exit 1; }
+	@test -f "$(FLOW_NETLIST)" || { echo "flow: no netlist $(FLOW_NETLIST)"; exit 1; }
+	@test -f "$(FLOW_SDC)" || { echo "flow: no SDC $(FLOW_SDC)"; exit 1; }
+
+# INPUT COPIES
+$(FLOW_RESULTS)/1_2_yosys.v: $(FLOW_NETLIST) | check-inputs
+	mkdir -p $(@D)
+	cp $< $@
+	rm -f $(FLOW_RESULTS)/1_synth.odb
+
+$(FLOW_RESULTS)/1_2_yosys.sdc: $(FLOW_SDC) | check-inputs
+	mkdir -p $(@D)
+	cp $< $@
+	rm -f $(FLOW_RESULTS)/1_synth.odb
+
+$(FLOW_PLATFORM)/setRC.tcl: $(FLOW_DIR)/platform.py
+	python3 $< $(FLOW_HOME)/platforms/asap7 $(FLOW_PLATFORM)
+
+# STAGE INPUTS
+# A changed script or setting removes the database of the first stage that
+# reads it. The flow's own rules then redo that stage and all after it.
+define flow_stage
+$(FLOW_STAMPS)/$(1): $(2)
+	@mkdir -p $$(@D)
+	rm -f $(FLOW_RESULTS)/$(1).odb
+	@touch $$@
+FLOW_STAGE_STAMPS += $(FLOW_STAMPS)/$(1)
+endef
+
+$(eval $(call flow_stage,1_synth,$(FLOW_DIR)/constraints.tcl $(FLOW_DIR)/checks.tcl))
+$(eval $(call flow_stage,2_1_floorplan,$(FLOW_DIR)/config.mk $(FLOW_DIR)/platform.py $(FLOW_DIR)/plan.tcl \
+  $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/scan_swap.tcl))
+$(eval $(call flow_stage,2_2_floorplan_macro,$(FLOW_DIR)/macros.tcl $(FLOW_DIR)/macro_checks.tcl $(FLOW_DIR)/checks.tcl \
+  $(FLOW_DIR)/tracks.tcl))
+$(eval $(call flow_stage,2_3_floorplan_tapcell,$(FLOW_DIR)/taps.tcl))
+$(eval $(call flow_stage,2_4_floorplan_pdn,$(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/reserve.tcl))
+$(eval $(call flow_stage,3_1_place_gp_skip_io,$(FLOW_DIR)/scan_stitch.tcl))
+$(eval $(call flow_stage,3_3_place_gp,$(FLOW_DIR)/place.tcl))
+
+FLOW_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_PLATFORM)/setRC.tcl $(FLOW_STAGE_STAMPS)
+
+# STAGES
+floorplan: $(FLOW_INPUTS)
+	$(FLOW_MAKE) $(FLOW_RESULTS)/2_floorplan.odb
+
+place: $(FLOW_INPUTS)
+	$(FLOW_MAKE) $(FLOW_RESULTS)/3_4_place_resized.odb
+
+# PICTURE
+# Global placement writes the DEF; the open tools draw it.
+picture: $(FLOW_WORK)/3_3_place_gp.png
+
+$(FLOW_WORK)/3_3_place_gp.png: $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_DIR)/picture.tcl
+	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_DEF=$< FLOW_IMAGE=$@ \
+	  openroad -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl
+
+# PLACED VIEWS
+place-views: $(FLOW_RESULTS)/3_place.v
+
+$(FLOW_RESULTS)/3_place.v: $(FLOW_RESULTS)/3_4_place_resized.odb $(FLOW_DIR)/write_place.tcl
+	FLOW_ODB=$< FLOW_NETLIST_OUT=$@ FLOW_DEF_OUT=$(FLOW_RESULTS)/3_place.def \
+	  $(PNR_EXE) -no_init -exit $(FLOW_DIR)/write_place.tcl > $(FLOW_RESULTS)/3_place.log 2>&1
+
+# TIMING AT PLACEMENT
+# The functional mode's own constraints, with the test inputs held.
+place-timing: $(FLOW_WORK)/3_4_place_timing.txt
+
+$(FLOW_WORK)/3_4_place_timing.txt: $(FLOW_RESULTS)/3_4_place_resized.odb $(FLOW_DIR)/report_timing.tcl
+	FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_ODB=$< FLOW_MODE_SDC=$(FLOW_PROJECT)/constraints/aod_func.sdc \
+	  $(PNR_EXE) -no_init -exit $(FLOW_DIR)/report_timing.tcl > $@.log 2>&1
+	grep -v '^read \|^\[INFO' $@.log > $@
+	sed -n '/^tns/,/^worst slack/p' $@
+
+clean:
+	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports \
+	  $(FLOW_WORK)/platform $(FLOW_STAMPS) $(FLOW_WORK)/3_3_place_gp.png
