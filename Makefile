@@ -1,0 +1,145 @@
+include tools/tools.mk
+
+TOP := aod
+CLOCKS := clk bus_clk rng_clk
+CONFIG := signoff/aod.toml
+SIGNOFF ?= signoff
+STA ?= sta
+FLOW_HOME ?= /opt/orfs/flow
+
+# SOURCES
+# design.json lists the RTL in dependency order, the package first.
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# LIBRARIES
+# Slow corner, LVT and SLVT. The RVT buffer library is read only for the
+# ports' driving cell. The macros come last because the first file sets the
+# units.
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+LIBS := $(foreach vt,LVT SLVT,\
+          $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+          $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib) \
+        $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+        $(LIB_DIR)/fakeram_256x64.lib \
+        $(LIB_DIR)/fakeram_256x128.lib
+
+# CONTENT STAMPS
+# A stage is redone when the content of its inputs changes, not their dates.
+# Its stamp holds their sha256 sums and is rewritten only when these differ,
+# so make sees a new date only then.
+define stamp
+	@mkdir -p $(@D)
+	@sha256sum $1 > $@.new
+	@echo '$(TOOL_VERSIONS) $(LIBS)' >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: all synth timing equiv equiv-place place bench model early floorplan-check check signoff clean FORCE
+all: synth
+
+# SYNTHESIS
+SYNTH_DIR := build/synth
+SYNTH_SDC := constraints/aod_func.sdc
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call stamp,$(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/tools.mk)
+
+$(SYNTH_DIR)/$(TOP).v: $(SYNTH_DIR)/inputs.sha256
+	printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/$(TOP).f
+	$(SYNTH_RUN) $(TOP) $(SYNTH_DIR)/$(TOP).f $(SYNTH_SDC) $(SYNTH_DIR) $(LIBS) \
+	    > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	cat $(SYNTH_DIR)/units.txt
+
+synth: $(SYNTH_DIR)/$(TOP).v
+
+# TIMING OF THE NETLIST
+# Ideal clocks and no wires, at the slow corner, with the functional constraints.
+define timing_script
+foreach lib {$(LIBS)} { read_liberty $$lib }
+read_verilog $(SYNTH_DIR)/$(TOP).v
+link_design $(TOP)
+read_sdc $(SYNTH_SDC)
+report_tns
+report_wns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 3 -format end
+report_checks -path_delay max -group_path_count 1 -fields {slew capacitance fanout}
+endef
+
+$(SYNTH_DIR)/timing.sha256: $(SYNTH_DIR)/$(TOP).v FORCE
+	$(call stamp,$(SYNTH_DIR)/$(TOP).v $(SYNTH_SDC))
+
+$(SYNTH_DIR)/timing.txt: $(SYNTH_DIR)/timing.sha256
+	$(file >$(SYNTH_DIR)/timing.tcl,$(timing_script))
+	$(STA) -no_init -exit $(SYNTH_DIR)/timing.tcl > $(SYNTH_DIR)/timing.log 2>&1
+	grep -v '^Warning 1212' $(SYNTH_DIR)/timing.log > $@
+	sed -n '/^tns/,/^wns/p' $@
+
+timing: $(SYNTH_DIR)/timing.txt
+
+# EQUIVALENCE WITH THE RTL
+EQUIV_DIR := build/equiv
+
+$(EQUIV_DIR)/synth.sha256: $(SYNTH_DIR)/$(TOP).v FORCE
+	$(call stamp,$(SYNTH_DIR)/$(TOP).v $(RTL_FILES) tools/equiv_job.py tools/tools.mk)
+
+$(EQUIV_DIR)/synth.pass: $(EQUIV_DIR)/synth.sha256
+	$(call equiv_check,$(EQUIV_DIR)/synth,$(SYNTH_DIR)/$(TOP).v,$(SYNTH_DIR)/stages,)
+	touch $@
+
+equiv: $(EQUIV_DIR)/synth.pass
+
+# The placed netlist has its scan chains stitched, so the scan outputs are
+# taken off both sides and the scan inputs held at 0.
+PLACED_NETLIST ?= build/flow/results/asap7/$(TOP)/base/3_place.v
+
+$(EQUIV_DIR)/place.sha256: FORCE
+	$(call stamp,$(PLACED_NETLIST) $(RTL_FILES) tools/equiv_job.py tools/tools.mk)
+
+$(EQUIV_DIR)/place.pass: $(EQUIV_DIR)/place.sha256 $(SYNTH_DIR)/$(TOP).v
+	$(call equiv_check,$(EQUIV_DIR)/place,$(PLACED_NETLIST),$(SYNTH_DIR)/stages,scan_out)
+	touch $@
+
+equiv-place: place
+	$(MAKE) $(EQUIV_DIR)/place.pass
+
+# LAYOUT
+# Through global placement and the resizer step, with the placed netlist and
+# DEF written out, and the timing at the slow corner reported.
+place: synth
+	$(MAKE) -f flow/flow.mk place place-views place-timing
+
+# SIGN-OFF
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+
+# MODEL
+# The model's own tests, and the generated cases rebuilt and compared.
+model:
+	python3 model/test_model.py
+	python3 model/gen_cases.py --check
+
+# The early checks read the placed design, with its taps and stitched chains.
+PLACED_DEF ?= build/flow/results/asap7/$(TOP)/base/3_place.def
+early: place
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early
+
+# FLOORPLAN AND SCAN TARGETS
+# The placed design against the outline, keep-outs, pin sides, macro
+# orientation, chains and routing layers; then the same check on inputs
+# broken on purpose, each of which must fail.
+floorplan-check: place
+	CHECK_DESIGN=$(PLACED_DEF) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
+	scripts/test_check_floorplan.sh $(PLACED_DEF)
+
+signoff:
+	$(SIGNOFF) run $(CONFIG)
+
+# What CI runs
+check: model bench synth equiv place equiv-place early floorplan-check
+
+clean:
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) build/signoff
