@@ -1,10 +1,14 @@
 include = "signoff/aod.limits.toml"
 design = "design.json"
 
+[vars]
+results = "build/flow/results/asap7/aod/base"
+stage = "6_final"                # -D stage=3_place reads the placed design
+
 [files]
 synth = "build/synth/aod.v"
-def = "build/flow/results/asap7/aod/base/6_final.def"
-gds = "build/flow/results/asap7/aod/base/6_final.gds"
+def = "$results/$stage.def"
+gds = "$results/6_final.gds"
 
 # MODES
 [[mode]]
@@ -28,3 +32,42 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and the chains stitched after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "bus_rst_n", "rng_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each into its own domain's two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "bus_rst_n", "rng_rst_n"]
+modes = ["shift"]
+reason = "test mode passes the reset pins straight to the registers, and the tester holds them during shift"
+
+[[crossing]]
+scheme = "static"
+from = ["fft_valid", "fft_bin", "fft_tone", "fft_sym", "res_ready", "bus_i_valid", "bus_i_data", "rng_i_valid", "rng_i_data"]
+modes = ["shift"]
+reason = "functional inputs are held by the tester while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.req", "u_cdc.ack"]
+reason = "four-phase request and acknowledge between rng_clk and clk, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rst.held"]
+reason = "the clk domain's synchronized reset, seen by the ring side to abort a pending access"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.g_word[*].word", "u_ring.payload_addr", "u_ring.payload_op"]
+reason = "ring payload, held stable from before the request rises until the acknowledge is seen; the clk side reads it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.acc_code", "u_regs.acc_rdata"]
+reason = "access outcome and read data, held with the acknowledge; the ring side takes them only after the synchronized acknowledge"
