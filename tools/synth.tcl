@@ -37,6 +37,10 @@ read_sdc -read_dir /opt/signoff $sdc
 # Instantiated clock gates stay, an always-open one too.
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 
+# The reset synchronizers' test bypass stays one cell, with no term of the
+# reset pin left behind in functional mode.
+set_dont_touch [get_cells -hierarchical -filter {ref_name =~ AO22x1*}]
+
 # BUILD
 file delete -force $out_dir/stages
 synthesize -stages $out_dir/stages
