@@ -37,7 +37,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth timing equiv equiv-place place bench model early floorplan-check check signoff clean FORCE
+.PHONY: all synth timing equiv equiv-place place bench model early crossings floorplan-check check signoff clean FORCE
 all: synth
 
 # SYNTHESIS
@@ -127,6 +127,10 @@ PLACED_DEF ?= build/flow/results/asap7/$(TOP)/base/3_place.def
 early: place
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF) --out build/signoff/early
 
+# The crossings check on the placed netlist, in both modes.
+crossings: place
+	$(SIGNOFF) run $(CONFIG) --only crossings -D stage=3_place --out build/signoff/crossings
+
 # FLOORPLAN AND SCAN TARGETS
 # The placed design against the outline, keep-outs, pin sides, macro
 # orientation, chains and routing layers; then the same check on inputs
@@ -139,7 +143,7 @@ signoff:
 	$(SIGNOFF) run $(CONFIG)
 
 # What CI runs
-check: model bench synth equiv place equiv-place early floorplan-check
+check: model bench synth equiv place equiv-place early crossings floorplan-check
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) build/signoff
