@@ -13,8 +13,9 @@ location engine.
 
 The block is one flat level, ``aod``, on ASAP7, with the core clock at
 1.12 GHz. Ports, registers and the ring protocol are given in the interface
-specification. This document gives the function, the number formats, the
-schedule, clocking and resets, test and the floorplan.
+specification, and the outline, macro plan, pins and grid in the floorplan
+document. This document gives the function, the number formats, the
+schedule, the size, clocking and resets, and test.
 
 The bit-exact reference model (``model/aod_model.py``) follows this text.
 Where the two differ, the difference is a bug in one of them.
@@ -412,6 +413,84 @@ testbench checks on every whole NDP. The beamscan phase
 scales inversely with the number of lanes. The lane's accumulate loop and
 its peak-compare loop each close in one cycle; every other datapath is
 registered at multiplier and macro outputs.
+
+Size
+----
+
+The number of beamscan lanes sets the size. Trial synthesis at three lanes
+gave 35,734 cells, and placement without the clock tree 38,659, short of the
+planned 50,000. Each lane adds about 3,100 synthesized cells, so the design
+uses four lanes. Synthesis of the four-lane RTL (run r02 and its reset
+bypass fix, at the slow corner with LVT and SLVT cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - clock gates
+     - SRAMs
+     - SLVT
+   * - beamscan (``u_bsc``, four lanes)
+     - 13,372
+     - 2,542
+     - 27
+     - 2
+     - 17.0%
+   * - covariance (``u_cov``)
+     - 10,560
+     - 3,475
+     - 75
+     - 0
+     - 6.8%
+   * - separation (``u_sep``)
+     - 7,287
+     - 1,503
+     - 7
+     - 8
+     - 7.0%
+   * - correction (``u_cor``)
+     - 3,474
+     - 933
+     - 5
+     - 3
+     - 13.7%
+   * - refinement (``u_ref``)
+     - 1,573
+     - 256
+     - 7
+     - 0
+     - 4.8%
+   * - ring (``u_ring``)
+     - 707
+     - 278
+     - 16
+     - 0
+     - 0.1%
+   * - pass-through (``u_pt``)
+     - 523
+     - 257
+     - 2
+     - 0
+     - 0.6%
+   * - registers, sequencer, crossing, reset synchronizers, top
+     - 1,000
+     - 73
+     - 2
+     - 0
+     - 2.6%
+   * - total
+     - 38,496
+     - 9,317
+     - 141
+     - 13
+     - 10.6%
+
+Placement with scan flops and the resizer's buffers gives about 42,400
+cells (taps and macros aside). The clock tree and hold repair at the fast
+corner are expected to add 3,000 to 5,000 more, which brings the block to
+about 46,000 placed cells.
 
 Clocks and resets
 -----------------
