@@ -143,7 +143,10 @@ signoff:
 	$(SIGNOFF) run $(CONFIG)
 
 # What CI runs
-check: model bench synth equiv place equiv-place early crossings floorplan-check
+check: model bench synth equiv place equiv-place early crossings floorplan-check reset-x reset-x-faults slvt-share slvt-share-faults
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) build/signoff
+
+# OWN SIGN-OFF SCRIPTS
+include signoff/checks.mk

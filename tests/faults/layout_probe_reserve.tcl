@@ -1,0 +1,2 @@
+source [file join [file dirname [info script]] ../../flow/tracks.tcl]
+reserve_tracks
