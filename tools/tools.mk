@@ -29,3 +29,7 @@ define equiv_check
 	cd "$$(realpath $1)" && $(EQUIV) --config job.yaml > equiv.log 2>&1 || { tail -20 equiv.log; exit 1; }
 	grep -m1 'Verdict' $1/equiv.log
 endef
+
+# FOUR-STATE RESET SIMULATION
+# $(RESET_SIM) FILE_LIST runs the reset bench from an unknown start.
+RESET_SIM := $(SIM) sim --seed 1 --top reset_x_tb -f
