@@ -101,6 +101,14 @@ if {$test_inputs_free} {
     set_input_delay {*}$outside -min 0 [get_ports {scan_in[15]}]
     set_output_delay {*}$outside -max [expr {$rng_clk_period / 2}] [get_ports {scan_out[15]}]
     set_output_delay {*}$outside -min 0 [get_ports {scan_out[15]}]
+
+    # scan_en reaches all three domains. Shift mode times it against each
+    # clock, so it gets the same early delay here for hold repair. It has no
+    # late delay, since the functional clocks would time it across domains.
+    foreach clock {clk bus_clk rng_clk} {
+        set outside [at_mean_arrival $clock]
+        set_input_delay {*}$outside -min 0 -add_delay [get_ports scan_en]
+    }
 } else {
     # The chains are read only in shift mode, which gives these ports their
     # budgets, so here one period bounds them. Until the chains are stitched
