@@ -33,3 +33,7 @@ endef
 # FOUR-STATE RESET SIMULATION
 # $(RESET_SIM) FILE_LIST runs the reset bench from an unknown start.
 RESET_SIM := $(SIM) sim --seed 1 --top reset_x_tb -f
+
+# LAYOUT HOOKS
+# Holding the clock tree's leaf nets to low layers needs the router's own command.
+export CLOCK_LEAF_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/clock_leaves.tcl
