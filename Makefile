@@ -37,7 +37,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth timing equiv equiv-place place bench model early crossings floorplan-check check signoff clean FORCE
+.PHONY: all synth timing equiv equiv-place place layout views bench model early crossings floorplan-check check signoff clean FORCE
 all: synth
 
 # SYNTHESIS
@@ -112,6 +112,13 @@ equiv-place: place
 place: synth
 	$(MAKE) -f flow/flow.mk place place-views place-timing
 
+# Routed, filled GDS with the final DEF and netlist, then the hand-off views.
+layout: place
+	$(MAKE) -f flow/flow.mk layout
+
+views: layout
+	$(MAKE) -f flow/flow.mk views
+
 # SIGN-OFF
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
@@ -139,8 +146,13 @@ floorplan-check: place
 	CHECK_DESIGN=$(PLACED_DEF) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	scripts/test_check_floorplan.sh $(PLACED_DEF)
 
-signoff:
-	$(SIGNOFF) run $(CONFIG)
+# From a clean checkout to GDS, then the project's own scripts on the final
+# netlist and layout, then the whole sign-off run. A failing script does not
+# stop the sign-off run, but fails the target.
+FINAL_NETLIST ?= build/flow/results/asap7/$(TOP)/base/6_final.v
+signoff: views
+	$(MAKE) -k checks checks-faults SCAN_NETLIST=$(FINAL_NETLIST) SLVT_NETLIST=$(FINAL_NETLIST); \
+	  status=$$?; $(SIGNOFF) run $(CONFIG) || exit 1; exit $$status
 
 # What CI runs
 check: model bench synth equiv place equiv-place early crossings floorplan-check reset-x reset-x-faults slvt-share slvt-share-faults

@@ -141,8 +141,9 @@ the die:
   between two reserved ones, with minimum spacing to both. A check after the
   grid finds no supply shape on a reserved track.
 
-Note that the stock final report step deletes routing obstructions; by then
-the design is routed.
+The obstructions stay in the database through routing and into
+``6_final.odb``. Only the DEF for sign-off and the abstract leave them out
+(see below).
 
 Power grid
 ----------
@@ -197,6 +198,134 @@ Taps and padding
   The padding is set in the hook of each stage that legalizes: detailed
   placement, timing repair after placement, clock tree and global route.
 
+Clock tree
+----------
+
+Each of the three clocks gets a tree of its own from the stock tree builder
+(``CTS_ARGS``, no non-default rule of its own). For the estimates, clock
+wire takes the values of M5, since the platform's 51 ohm/um is far above
+those of the layers the trees are routed on.
+
+The tree builder would put the SRAMs on a tree of their own, clocked well
+ahead of the registers. The hook before the tree therefore takes the 13 SRAM
+clock pins off their net, and the hook after it hangs each one on the
+register tree:
+
+- Each SRAM gets a buffer of its own beside its clock pin. An SRAM clock pin
+  loads 25 fF, as much as a whole leaf net, so the buffer is the strongest
+  master among the leaf drivers (BUFx10).
+- The buffer is fed from the same net as the nearest leaf driver of
+  registers that is reached from the SRAM's former net through buffers
+  alone. A leaf behind a clock gate is never taken, because its clock stops.
+- The feed then moves up the tree one level at a time, as long as that
+  brings the SRAM nearer to the mean register arrival at the slow corner.
+  Without this step the long feed wires (up to 119 um for the north-west
+  bank) and their load made the bank up to 72 ps late.
+
+A net of a clock tree is a trunk net when every load on it is the input of a
+buffer or an inverter. A net with the clock pin of a register, a clock gate
+or an SRAM on it is a leaf net. The router reads a clock gate as a register,
+so the net into a gate is a leaf, and the gate's output starts a trunk of its
+own. After the tree is built:
+
+- Every trunk net gets the non-default rule ``CLOCK_TRUNK``, and no other
+  net has it. A check finds the trunks on the final database by that rule,
+  and the definition above, applied to the final database, gives the same
+  264 nets. The rule keeps the layers' own widths and spacings, because double
+  spacing on M6 and M7 pushed 674 um of trunk wire down to M5 beside crowded
+  pins, against 55 um without it.
+- The global router keeps the trunk nets on M6 and M7
+  (``CLOCK_TRUNK_LAYERS``, as its clock layer range).
+- The leaf nets are held to M2 to M5 (``CLOCK_LEAF_LAYERS``). Giving single
+  nets their layers takes a command of the router's own, so that hook stands
+  with the tools and the flow sources it from ``CLOCK_LEAF_TCL``. Without it
+  the leaves take the signal layers, and nearly a third of their wire lies
+  on M6 and M7.
+
+With ``SKIP_CTS_REPAIR_TIMING = 1`` the stock step leaves timing alone. The
+hook after the tree sets ``::clock_tree_built``, reads the flow SDC again
+(``CLOCK_TREE_SDC``), so that the port budgets count from the mean register
+arrival of the built tree, and then repairs setup and hold at the slow and
+the fast corner with a hold margin of 15 ps (``HOLD_SLACK_MARGIN``).
+Detailed placement follows, with the padding in force. The margin covers the
+step from global-route estimates to extraction: at 10 ps a path from a scan
+input to a late register ended 0.7 ps short after routing.
+
+The scan enable gets its buffer tree from the stock repair. The flow SDC
+gives ``scan_en`` the early delays that shift mode gives it, against all
+three clocks, so the hold repair adds delay near the root and the tree is
+deep. A check after global routing walks it from the port.
+
+Routing
+-------
+
+Signals are routed on M1 to M7 and the supply alone uses M8 and M9, as set
+out above. The reserved-track obstructions stay in force in every stage.
+
+- The global router keeps a quarter of each layer back for pin access,
+  except on M4 (5%) and M6 (10%). The 257 bus bits cross the corridor east of
+  the fence on the horizontal layers, some twelve wires in each gcell row
+  beside the lanes' own nets, and the via stacks from the rails to the M5
+  straps narrow M4 in every strap column. With the stock quarter, eight gcell
+  edges at such columns (x 142.5, 164.2 and 180.1 um) were one track short.
+  The cells' pins lie on M1, and M6 has already lost its reserved tracks and
+  straps to obstructions, so neither layer needs that reserve.
+- The technology LEF has no antenna rules, and the stock repair finds
+  nothing to do.
+- Filler and decap cells fill every gap in the rows.
+- A check after detailed routing, and again on ``6_final.odb``, finds no
+  signal shape on a reserved track and none above M7, and no piece of trunk
+  wire below M6 longer than 2.5 um, which leaves vias and ways into pins.
+
+The DEF for sign-off (``6_final.def``) is written from ``6_final.odb`` after
+the final report. It leaves the obstructions out, as the stock report does,
+because the router's rule check reads them as metal: it finds 196 spacing
+markers between them and the straps, and none without them. The GDS is
+merged from that DEF by the flow's KLayout step.
+
+Power grid after routing
+------------------------
+
+The platform copy gives M8 and M9 their resistance, so the drop analysis of
+the stock final report runs. With its own feed it reports a worst drop of
+38.3 mV on VDD and 44.7 mV on VSS at 0.63 V (6.1% and 7.1%), far above the
+5.9 mV of the estimate at placement. The two have not been reconciled yet,
+and the analysis with the real supply sources is still to come.
+
+Note that the M6 and M7 straps, 0.16 um wide, keep only the minimum spacing
+of 0.032 um to the reserved tracks beside them. The LEF's spacing table asks
+0.072 um next to a wire wider than 0.033 um. Nothing of the block lies on
+those tracks, so no rule breaks inside it, but a wire that the level above
+puts on a reserved track next to a strap would break it. Straps of one track
+width (0.032 um) would leave every reserved track usable.
+
+Hand-off views
+--------------
+
+``make -f flow/flow.mk views`` writes the views of the final layout to
+``build/flow/views/``. Each corner is written in a session of its own, with
+that corner's Liberty alone loaded, from the functional SDC without its
+``set_driving_cell`` line.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``aod.lef``
+     - abstract with M1 to M5, M8 and M9 blocked over the die and M6 and M7
+       in their exact shapes, so that the reserved tracks stay open
+   * - ``aod.v``
+     - final netlist, without taps and fill
+   * - ``aod_ss.lib``, ``aod_tt.lib``, ``aod_ff.lib``
+     - timing models at SS, TT and FF
+   * - ``aod_ss.spef``, ``aod_tt.spef``, ``aod_ff.spef``
+     - extracted parasitics (ASAP7 has one set of rules, so the three agree)
+   * - ``aod_func.sdc``, ``aod_shift.sdc``
+     - the constraints of both modes
+   * - ``aod_model.sdc``
+     - the functional constraints that the models were written from
+
 Checks
 ------
 
@@ -210,17 +339,13 @@ The run stops with an error on:
   named by ``check_placement``;
 - a supply pin without a net, or a grid that ``check_power_grid`` finds cut;
 - a row with a site over 25 um from a tap, or a supply shape on a reserved
-  track.
-
-Clock trunks
-------------
-
-The clock-tree stage will run the upper levels of each tree on M6 and M7.
-We plan to give the trunk nets a non-default rule of double width and
-spacing (``create_ndr``, ``assign_ndr``) and the router's layer range M6 to
-M7 for those nets alone, while the leaves stay on M4 and up. A double-width
-wire fits only on the middle one of the three free tracks, so each 0.256 um
-period carries one trunk wire on each layer.
+  track;
+- an SRAM clock pin with no leaf driver of registers on its clock;
+- an SE pin that the scan enable does not reach through buffers and
+  inverters alone;
+- after detailed routing and again on the final database, a signal shape on
+  a reserved track or above M7, or a piece of trunk wire below M6 longer than
+  2.5 um.
 
 Results at global placement
 ---------------------------
@@ -253,3 +378,60 @@ These figures are with ``TEST_INPUTS_FREE=0``. With the switch at 1, as
 ``config.mk`` sets it, the SDC leaves ``scan_en`` without an input delay, the
 SE pins of 135 clock gates have no timed path, and the run stops at the
 first stage.
+
+Results after routing
+---------------------
+
+The layout flow runs from the netlist to the GDS in about 2.5 minutes on 8
+threads (``make -f flow/flow.mk place layout``), and the views take 40 s
+more. Slacks are from the final report, with extracted parasitics read for
+each corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - worst setup slack, SS
+     - +16.6 ps
+   * - total negative slack, SS
+     - 0
+   * - worst hold slack, SS and FF
+     - +16.1 ps and +3.1 ps
+   * - global route overflow
+     - 0
+   * - router violations
+     - 0
+   * - cells (no taps or fill), area
+     - 52,166, 8,019.1 um2
+   * - signal wire, M2 to M7
+     - 443,500 um
+   * - trunk nets, wire on M6 and M7
+     - 264 nets, 7,640 um (287 um below M6)
+
+Clock arrival at the registers, midway between early and late, derates
+included:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - registers
+     - mean at SS, FF (ps)
+     - spread about the mean at SS (ps)
+   * - ``clk``
+     - 8,773
+     - 231.9, 135.2
+     - -13.5 to +26.2
+   * - ``bus_clk``
+     - 259
+     - 163.4, 96.9
+     - -1.4 to +1.0
+   * - ``rng_clk``
+     - 285
+     - 146.8, 89.8
+     - -2.1 to +4.7
+
+The 257 pass-through registers lie within 2 ps of their mean at both
+corners. The SRAM clock pins arrive between -25.3 and +19.6 ps of the
+``clk`` mean at SS, and between -10.3 and +16.8 ps at FF.

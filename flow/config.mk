@@ -71,5 +71,24 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place.tcl
 # LEGALIZATION
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_DIR)/padding.tcl
-export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
-export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/padding.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
+
+# CLOCK TREE
+# The SRAM clock pins are held off the tree and join its leaves afterwards,
+# and the trunk nets get their rule then. Timing is repaired in the hook,
+# after the SDC has been read again on the built tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/clock_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/clock_post.tcl
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
+export SKIP_CTS_REPAIR_TIMING = 1
+export CLOCK_TREE_SDC = $(FLOW_SDC)
+export CLOCK_TRUNK_LAYERS = M6-M7
+export CLOCK_LEAF_LAYERS = M2-M5
+export HOLD_SLACK_MARGIN = 15
+
+# ROUTING
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/route_checks.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/wire_checks.tcl
+
+# FINAL REPORT
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report.tcl

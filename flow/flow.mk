@@ -13,6 +13,8 @@ FLOW_SDC ?= $(firstword $(wildcard $(FLOW_PROJECT)/constraints/aod_flow.sdc $(FL
 NUM_CORES ?= 4
 
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/aod/base
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/aod/base
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/aod/base
 FLOW_PLATFORM = $(FLOW_WORK)/platform/asap7
 FLOW_STAMPS = $(FLOW_WORK)/stamps
 
@@ -25,7 +27,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .DEFAULT_GOAL := place
-.PHONY: floorplan place place-views place-timing picture clean check-inputs
+.PHONY: floorplan place place-views place-timing layout views picture picture-routed clean check-inputs FORCE
 
 check-inputs:
 	@test -n "$(PNR_EXE)" || { echo "flow: PNR_EXE is not set (tools/tools.mk)"; exit 1; }
@@ -49,10 +51,11 @@ $(FLOW_PLATFORM)/setRC.tcl: $(FLOW_DIR)/platform.py
 # STAGE INPUTS
 # A changed script or setting removes the database of the first stage that
 # reads it. The flow's own rules then redo that stage and all after it.
+# The third argument names the stage's own output where it is no database.
 define flow_stage
 $(FLOW_STAMPS)/$(1): $(2)
 	@mkdir -p $$(@D)
-	rm -f $(FLOW_RESULTS)/$(1).odb
+	rm -f $(if $(3),$(3),$(FLOW_RESULTS)/$(1).odb)
 	@touch $$@
 FLOW_STAGE_STAMPS += $(FLOW_STAMPS)/$(1)
 endef
@@ -66,6 +69,12 @@ $(eval $(call flow_stage,2_3_floorplan_tapcell,$(FLOW_DIR)/taps.tcl))
 $(eval $(call flow_stage,2_4_floorplan_pdn,$(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/reserve.tcl))
 $(eval $(call flow_stage,3_1_place_gp_skip_io,$(FLOW_DIR)/scan_stitch.tcl))
 $(eval $(call flow_stage,3_3_place_gp,$(FLOW_DIR)/place.tcl))
+$(eval $(call flow_stage,3_4_place_resized,$(FLOW_DIR)/padding.tcl))
+$(eval $(call flow_stage,4_1_cts,$(FLOW_DIR)/clock_pre.tcl $(FLOW_DIR)/clock_post.tcl $(FLOW_DIR)/clock_nets.tcl \
+  $(CLOCK_LEAF_TCL)))
+$(eval $(call flow_stage,5_1_grt,$(FLOW_DIR)/route_pre.tcl $(FLOW_DIR)/route_checks.tcl $(FLOW_DIR)/routing.tcl))
+$(eval $(call flow_stage,5_2_route,$(FLOW_DIR)/wire_checks.tcl))
+$(eval $(call flow_stage,6_report,$(FLOW_DIR)/final_report.tcl,$(FLOW_LOGS)/6_report.log))
 
 FLOW_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_PLATFORM)/setRC.tcl $(FLOW_STAGE_STAMPS)
 
@@ -76,11 +85,68 @@ floorplan: $(FLOW_INPUTS)
 place: $(FLOW_INPUTS)
 	$(FLOW_MAKE) $(FLOW_RESULTS)/3_4_place_resized.odb
 
-# PICTURE
-# Global placement writes the DEF; the open tools draw it.
-picture: $(FLOW_WORK)/3_3_place_gp.png
+# The flow's own rules decide what to redo, so they are always asked.
+$(FLOW_LOGS)/6_report.log: $(FLOW_INPUTS) FORCE
+	$(FLOW_MAKE) $@
 
-$(FLOW_WORK)/3_3_place_gp.png: $(FLOW_RESULTS)/3_3_place_gp.def $(FLOW_DIR)/picture.tcl
+# LAYOUT
+# Clock tree, routing, fill and the final report, then the DEF from the final
+# database and the GDS merged from it.
+layout: $(FLOW_RESULTS)/6_final_def.log
+	$(FLOW_MAKE) $(FLOW_RESULTS)/6_final.gds
+	cat $(FLOW_REPORTS)/6_figures.rpt
+
+$(FLOW_RESULTS)/6_final_def.log: $(FLOW_LOGS)/6_report.log $(FLOW_DIR)/write_final.tcl $(FLOW_DIR)/routing.tcl
+	FLOW_ODB=$(FLOW_RESULTS)/6_final.odb FLOW_DEF_OUT=$(FLOW_RESULTS)/6_final.def \
+	  $(PNR_EXE) -no_init -exit $(FLOW_DIR)/write_final.tcl > $@.tmp 2>&1
+	mv $@.tmp $@
+
+# HAND-OFF VIEWS
+# LEF abstract, netlist, constraints, and a timing view and parasitics for
+# each corner, each corner in a session of its own.
+FLOW_VIEWS = $(FLOW_WORK)/views
+FLOW_MODE_SDCS = $(FLOW_PROJECT)/constraints/aod_func.sdc $(FLOW_PROJECT)/constraints/aod_shift.sdc
+VIEW_CORNERS = SS TT FF
+lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
+
+views: $(FLOW_VIEWS)/aod.lef $(FLOW_VIEWS)/aod.v $(addprefix $(FLOW_VIEWS)/,$(notdir $(FLOW_MODE_SDCS))) \
+  $(foreach corner,$(VIEW_CORNERS),$(FLOW_VIEWS)/aod_$(call lower,$(corner)).lib)
+	ls -l $(FLOW_VIEWS)
+
+$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v: $(FLOW_LOGS)/6_report.log
+
+$(FLOW_VIEWS)/aod.lef: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/abstract.py
+	mkdir -p $(@D)
+	FLOW_ODB=$< FLOW_LEF_BLOCKED=$(FLOW_VIEWS)/aod_blocked.lef FLOW_LEF_EXACT=$(FLOW_VIEWS)/aod_exact.lef \
+	  $(PNR_EXE) -no_init -exit $(FLOW_DIR)/abstract.tcl > $(FLOW_VIEWS)/aod_lef.log 2>&1
+	python3 $(FLOW_DIR)/abstract.py $(FLOW_VIEWS)/aod_blocked.lef $(FLOW_VIEWS)/aod_exact.lef $@ --layers M6 M7
+	rm $(FLOW_VIEWS)/aod_blocked.lef $(FLOW_VIEWS)/aod_exact.lef
+
+$(FLOW_VIEWS)/aod.v: $(FLOW_RESULTS)/6_final.v
+	mkdir -p $(@D)
+	cp $< $@
+
+$(FLOW_VIEWS)/%.sdc: $(FLOW_PROJECT)/constraints/%.sdc
+	mkdir -p $(@D)
+	cp $< $@
+
+$(FLOW_VIEWS)/aod_model.sdc: $(FLOW_PROJECT)/constraints/aod_func.sdc
+	mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+define view_corner
+$(FLOW_VIEWS)/aod_$(call lower,$(1)).lib: $(FLOW_RESULTS)/6_final.odb $(FLOW_VIEWS)/aod_model.sdc $(FLOW_DIR)/views.tcl
+	FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_ODB=$$< FLOW_CORNER=$(1) FLOW_MODEL_SDC=$(FLOW_VIEWS)/aod_model.sdc \
+	  FLOW_VIEWS=$(FLOW_VIEWS) $(PNR_EXE) -no_init -exit $(FLOW_DIR)/views.tcl > $(FLOW_VIEWS)/aod_$(call lower,$(1)).log 2>&1
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
+
+# PICTURES
+# Global placement and the final report write the DEFs; the open tools draw them.
+picture: $(FLOW_WORK)/3_3_place_gp.png
+picture-routed: $(FLOW_WORK)/6_final.png
+
+$(FLOW_WORK)/%.png: $(FLOW_RESULTS)/%.def $(FLOW_DIR)/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_DEF=$< FLOW_IMAGE=$@ \
 	  openroad -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl
 
@@ -103,4 +169,4 @@ $(FLOW_WORK)/3_4_place_timing.txt: $(FLOW_RESULTS)/3_4_place_resized.odb $(FLOW_
 
 clean:
 	rm -rf $(FLOW_WORK)/results $(FLOW_WORK)/logs $(FLOW_WORK)/objects $(FLOW_WORK)/reports \
-	  $(FLOW_WORK)/platform $(FLOW_STAMPS) $(FLOW_WORK)/3_3_place_gp.png
+	  $(FLOW_WORK)/platform $(FLOW_STAMPS) $(FLOW_WORK)/views $(FLOW_WORK)/*.png

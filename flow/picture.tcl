@@ -7,8 +7,8 @@ read_lef $platform/lef/fakeram_256x64.lef
 read_lef $platform/lef/fakeram_256x128.lef
 read_def $::env(FLOW_DEF)
 
-# Placement only: supply nets and the reserved-track obstructions hide it.
-save_image -width 2400 \
+# Supply nets and the reserved-track obstructions would hide the cells and signal wires.
+save_image -width [expr {[info exists ::env(FLOW_IMAGE_WIDTH)] ? $::env(FLOW_IMAGE_WIDTH) : 2400}] \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
   -display_option {Blockages/Routing false} \

@@ -1,0 +1,3 @@
+source [file join [file dirname [info script]] routing.tcl]
+
+check_scan_enable scan_en
