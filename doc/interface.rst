@@ -326,7 +326,8 @@ A poll frame is always answered. The outcome slot becomes:
      - outcome code of the last launched access
 
 and the data slot becomes the register value for a read that is done, and 0
-otherwise.
+otherwise. Both slots are one snapshot, taken as the outcome slot passes: an
+access that finishes between the two slots shows in the next poll.
 
 .. list-table::
    :header-rows: 1
