@@ -10,28 +10,40 @@ from scenario import Ray
 
 ROOT = Path(__file__).resolve().parent.parent
 DEFAULT_OUT = ROOT / "tests" / "cases"
+LANES = 4                                      # beamscan lanes of the RTL, point p on lane p % LANES
+
+
+def table_files(tables, folder=""):
+    return {
+        f"{folder}cal.hex": "".join(f"{word:048x}\n" for word in tables[0]),
+        f"{folder}stv.hex": "".join(f"{word:032x}\n" for word in tables[1]),
+    }
 
 
 class Case:
-    def __init__(self, name, config, ndps):
+    def __init__(self, name, config, ndps, tables=None):
         self.name = name
         self.config = config
         self.bins = [item for ndp in ndps for item in ndp]
+        self.tables = tables                   # own tables, written beside the case
         self.results = []
 
     def solve(self, tables):
-        self.results = model.run(self.config, *tables, self.bins)
+        self.results = model.run(self.config, *(self.tables or tables), self.bins)
         marks = {result.last_bin for result in self.results}
         self.bins = [item._replace(wait=int(index in marks)) for index, item in enumerate(self.bins)]
         return self
 
     def files(self):
         config = [self.config.config_word, self.config.groups_word, len(self.bins), len(self.results)]
-        return {
+        files = {
             "config.hex": "".join(f"{value:04x}\n" for value in config),
             "bins.hex": "".join(f"{item.word:016x}\n" for item in self.bins),
             "expect.hex": "".join(f"{result.word:016x}\n" for result in self.results),
         }
+        if self.tables:
+            files.update(table_files(self.tables))
+        return files
 
 
 def ndp(config, rays, seed, snr_db=30.0, level=scenario.INPUT_LEVEL):
@@ -48,6 +60,28 @@ def echoes(seed, count=3, strongest=0.3):
 def require(condition, case, text):
     if not condition:
         raise RuntimeError(f"{case.name}: {text}")
+
+
+def or_length(result):
+    """bitlen of the normalization's OR over the entries of R."""
+    flags = 0
+    for e, (re, im) in enumerate(result.trace["r"]):
+        flags |= model.mag(re) | (model.mag(im) if e >= model.CHANNELS else 0)
+    return flags.bit_length()
+
+
+def peak_power(result):
+    return result.trace["power"][result.trace["peak"]]
+
+
+def shifted_peak(result, stv, extra=0):
+    """Peak, offsets and power of a result, with R shifted by extra bits more."""
+    shift = result.trace["r_shift"] + extra
+    power = model.beamscan([(re >> shift, im >> shift) for re, im in result.trace["r"]], stv)
+    peak, _, offset_az, offset_el, _ = model.refine(power)
+    centre = power[peak]
+    scale = max(0, centre.bit_length() - 16)
+    return peak, offset_az, offset_el, centre >> scale, scale + shift
 
 
 # CASES
@@ -124,14 +158,61 @@ def pair6db(tables):
     return case
 
 
+def onebin(tables):
+    config = model.Config(1, 1, 1, 1)
+    ndps = [ndp(config, [Ray(az, 20.0, 1.0, 10e-9)], 500 + number) for number, az in enumerate([15.0, 160.0, 290.0])]
+    return Case("onebin", config, ndps).solve(tables)
+
+
+def onesym(tables):
+    config = model.Config(1, 1, 24, 1)
+    rays = [Ray(250.0, 35.0, 1.0, 30e-9)] + echoes(511, count=2)
+    return Case("onesym", config, [ndp(config, rays, 512)]).solve(tables)
+
+
+def fullscale(tables):
+    # A noise-free plane wave has one magnitude on every tone and channel. At this level the
+    # store tops out just under 2^10, which drives R over all tone groups to N_r = 14.
+    config = model.Config(8, 8, 245, 0)
+    case = Case("fullscale", config, [ndp(config, [Ray(203.4, 31.7)], 520, snr_db=None, level=900)]).solve(tables)
+    require(case.results[0].trace["r_shift"] >= 14, case, "N_r of 14 or more expected")
+    return case
+
+
+def smallcal(tables):
+    # Coefficients with a unit phasor of 16 keep R so small that the normalization's OR ends
+    # near bit 10, where the result still shows a change of the R shift by one.
+    config = model.Config(8, 8, 16, 0)
+    own = (scenario.calibration_table(scale=16), tables[1])
+    ndps = [ndp(config, [Ray(120.0, 30.0)], 530, snr_db=None, level=900),
+            ndp(config, [Ray(120.0, 30.0, 1.0, 50e-9), Ray(300.0, 10.0, 0.8, 200e-9)], 531, snr_db=10.0, level=900)]
+    case = Case("smallcal", config, ndps, own).solve(tables)
+    for result in case.results:
+        require(or_length(result) <= 12, case, "the OR must end at bit 11 or below")
+        require(any(re < 0 for re, _ in result.trace["r"][model.CHANNELS:]), case, "a negative Re R_ij expected")
+        require(shifted_peak(result, own[1]) != shifted_peak(result, own[1], 1), case, "an extra R shift must show")
+    return case
+
+
+def loud(tables):
+    # Weights past full scale lift the peak of a coherent channel over 2^35, once in each lane.
+    config = model.Config(8, 8, 16, 0)
+    own = (tables[0], scenario.loud_steering_table())
+    rays = [(180.0, 20.0), (326.25, 20.0), (247.5, 50.0), (84.375, 50.0)]
+    ndps = [ndp(config, [Ray(az, el)], 540 + number, snr_db=None, level=1000) for number, (az, el) in enumerate(rays)]
+    case = Case("loud", config, ndps, own).solve(tables)
+    require(all(peak_power(result) >= 1 << 35 for result in case.results), case, "peaks of 2^35 or more expected")
+    require(sorted(result.trace["peak"] % LANES for result in case.results) == list(range(LANES)), case,
+            "a peak in each lane expected")
+    return case
+
+
 def build():
     tables = (scenario.calibration_table(), scenario.steering_table())
     cases = [workload(tables), *antennas(tables), tonemajor(tables), errors(tables), zero(tables),
-             edges(tables), pair6db(tables)]
-    files = {
-        "tables/cal.hex": "".join(f"{word:048x}\n" for word in tables[0]),
-        "tables/stv.hex": "".join(f"{word:032x}\n" for word in tables[1]),
-    }
+             edges(tables), pair6db(tables), onebin(tables), onesym(tables), fullscale(tables),
+             smallcal(tables), loud(tables)]
+    files = table_files(tables, "tables/")
     for case in cases:
         for name, text in case.files().items():
             files[f"{case.name}/{name}"] = text
@@ -144,7 +225,9 @@ def replay(out):
     """Run the model on the files themselves and compare with their expect.hex."""
     failures = []
     for config_file in sorted(out.glob("*/config.hex")):
-        config, cal, stv, bins, wanted = model.load_case(config_file.parent, out / "tables")
+        folder = config_file.parent
+        tables = folder if (folder / "cal.hex").exists() else out / "tables"
+        config, cal, stv, bins, wanted = model.load_case(folder, tables)
         got = model.run(config, cal, stv, bins)
         if [r.word for r in got] != [r.word for r in wanted]:
             failures.append(f"{config_file.parent.name}: model and expect.hex differ")

@@ -25,6 +25,7 @@ AZ_STEP = 360.0 / model.AZIMUTHS
 EL_STEP = 5.0
 
 STEERING_SCALE = 127
+LOUD_SCALE = 180
 CAL_SCALE = 2047
 INPUT_LEVEL = 512
 
@@ -97,14 +98,23 @@ def _quantize_steering(vector):
     return chosen
 
 
+def steering_word(parts):
+    word = 0
+    for i in range(model.CHANNELS):
+        word |= (int(parts[i]) & 0xFF) << (16 * i) | (int(parts[i + model.CHANNELS]) & 0xFF) << (16 * i + 8)
+    return word
+
+
 def steering_table():
+    return [steering_word(_quantize_steering(vector)) for vector in steering_vectors()]
+
+
+def loud_steering_table(scale=LOUD_SCALE):
+    """Weights rounded past full scale, each component clipped to 8 bits."""
     words = []
     for vector in steering_vectors():
-        parts = _quantize_steering(vector)
-        word = 0
-        for i in range(model.CHANNELS):
-            word |= (int(parts[i]) & 0xFF) << (16 * i) | (int(parts[i + model.CHANNELS]) & 0xFF) << (16 * i + 8)
-        words.append(word)
+        exact = np.concatenate([vector.real, vector.imag]) * scale
+        words.append(steering_word(np.clip(np.round(exact), -128, 127).astype(int)))
     return words
 
 
@@ -114,15 +124,15 @@ def calibration(groups=model.MAX_GROUPS):
     return ramp * np.exp(1j * CAL_PHASES)[:, None]
 
 
-def calibration_table():
+def calibration_table(scale=CAL_SCALE):
     coefficients = np.conj(calibration())
     words = []
     for g in range(model.CAL_WORDS):
         word = 0
         if g < model.MAX_GROUPS:
             for m in range(model.CHANNELS):
-                ci = int(np.round(CAL_SCALE * coefficients[m, g].real))
-                cq = int(np.round(CAL_SCALE * coefficients[m, g].imag))
+                ci = int(np.round(scale * coefficients[m, g].real))
+                cq = int(np.round(scale * coefficients[m, g].imag))
                 word |= (ci & 0xFFF) << (24 * m) | (cq & 0xFFF) << (24 * m + 12)
         words.append(word)
     return words

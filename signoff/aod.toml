@@ -71,3 +71,29 @@ reason = "ring payload, held stable from before the request rises until the ackn
 scheme = "qualified"
 from = ["u_regs.acc_code", "u_regs.acc_rdata"]
 reason = "access outcome and read data, held with the acknowledge; the ring side takes them only after the synchronized acknowledge"
+
+# COVERAGE
+[[coverage.exclude]]
+module = "aod_bsc"
+text = ["if (start) begin", "default: begin"]
+reason = "the unit clock is gated by start, state != IDLE and rst, so IDLE sees an edge only with start high, and only scan_en, which is 0 in functional mode, opens the gate otherwise; the state register is reset to IDLE and loaded only with its five codes, so the default item is never taken"
+
+[[coverage.exclude]]
+module = "aod_cor"
+text = ["if (start) begin", "default: begin"]
+reason = "the control clock is gated by state != IDLE, start and rst, so IDLE sees an edge only with start high, and only scan_en, which is 0 in functional mode, opens the gate otherwise; the state register is reset to IDLE and loaded only with its six codes, so the default item is never taken"
+
+[[coverage.exclude]]
+module = "aod_ref"
+text = ["if (start) begin", "default: begin"]
+reason = "the unit clock is gated by start, state != IDLE and rst, so IDLE sees an edge only with start high, and only scan_en, which is 0 in functional mode, opens the gate otherwise; the state register is reset to IDLE and loaded only with its six codes, so the default item is never taken"
+
+[[coverage.exclude]]
+module = "aod_ring"
+text = ["end else if (finish) begin"]
+reason = "the access record's clock is gated by launch, finish and rst, so an edge with neither launch nor finish comes only from scan_en, which is 0 in functional mode"
+
+[[coverage.exclude]]
+module = "aod_regs"
+text = ["default: begin"]
+reason = "acc_op is the ring payload's operation, which is loaded only from headers of operations 0 to 3, so codes 4 to 7 never reach the decode; the text also matches the covered default of the write address decode"
