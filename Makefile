@@ -121,7 +121,7 @@ views: layout
 
 # SIGN-OFF
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
 
 # MODEL
 # The model's own tests, and the generated cases rebuilt and compared.
