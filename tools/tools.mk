@@ -37,3 +37,6 @@ RESET_SIM := $(SIM) sim --seed 1 --top reset_x_tb -f
 # LAYOUT HOOKS
 # Holding the clock tree's leaf nets to low layers needs the router's own command.
 export CLOCK_LEAF_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/clock_leaves.tcl
+# The global router alone keeps the trunks to their layers, so the trunk nets
+# get them through the router's own command as well.
+export CLOCK_TRUNK_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/clock_trunks.tcl
