@@ -235,12 +235,26 @@ own. After the tree is built:
   spacing on M6 and M7 pushed 674 um of trunk wire down to M5 beside crowded
   pins, against 55 um without it.
 - The global router keeps the trunk nets on M6 and M7
-  (``CLOCK_TRUNK_LAYERS``, as its clock layer range).
+  (``CLOCK_TRUNK_LAYERS``, as its clock layer range). The detailed router
+  also holds each trunk net to that range as a single net, through a
+  second hook with the tools (``CLOCK_TRUNK_TCL``).
 - The leaf nets are held to M2 to M5 (``CLOCK_LEAF_LAYERS``). Giving single
   nets their layers takes a command of the router's own, so that hook stands
   with the tools and the flow sources it from ``CLOCK_LEAF_TCL``. Without it
   the leaves take the signal layers, and nearly a third of their wire lies
   on M6 and M7.
+
+The product rule puts the trunks on M6 and M7 apart from vias and ways into
+pins, and the layout check allows a trunk shape below M6 only within 0.5 um
+of a pin of its net. The clock layer range binds the global router alone.
+Its guides were right, but the detailed router took 45 short trunk nets,
+mostly from a clock gate to its first buffer a few microns away, entirely on
+M2 and M3, and stepped between M6 tracks on M5 on a few long ones. That left
+105 trunk shapes too far from a pin. With the trunk nets held as single
+nets, the trunk wire below M6 fell from 288 um to 213 um, all of it in the
+via stacks and stubs at the pins, and every such shape lies within 0.5 um of
+a pin. Slack, skew and routing did not change noticeably (see
+``runs/r03_clock_trunks.rst``).
 
 With ``SKIP_CTS_REPAIR_TIMING = 1`` the stock step leaves timing alone. The
 hook after the tree sets ``::clock_tree_built``, reads the flow SDC again

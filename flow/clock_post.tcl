@@ -182,6 +182,18 @@ foreach net $trunks {
 }
 utl::info FLW 1004 "Clock tree: [llength $trunks] trunk nets carry CLOCK_TRUNK, on $::env(CLOCK_TRUNK_LAYERS)."
 
+# The clock layer range binds the global router only. The detailed router
+# took short trunks, such as a clock gate's output to its first buffer, from
+# pin to pin on M2 and M3, and stepped between M6 tracks on M5. The trunk
+# nets therefore get their layers as single nets too, in CLOCK_TRUNK_TCL.
+set ::clock_trunk_nets [lmap net $trunks {$net getName}]
+if {[env_var_exists_and_non_empty CLOCK_TRUNK_TCL]} {
+  source $::env(CLOCK_TRUNK_TCL)
+  utl::info FLW 1008 "Clock tree: [llength $::clock_trunk_nets] trunk nets kept to $::env(CLOCK_TRUNK_LAYERS) as single nets."
+} else {
+  utl::warn FLW 1009 "Clock tree: no CLOCK_TRUNK_TCL, so the detailed router may take trunk nets below $::env(CLOCK_TRUNK_LAYERS)."
+}
+
 # LEAF NETS
 # The leaves stay on the low layers. Giving one net its own layers takes a
 # command of the router's own, so the tools keep that hook, in CLOCK_LEAF_TCL.

@@ -71,7 +71,7 @@ $(eval $(call flow_stage,3_1_place_gp_skip_io,$(FLOW_DIR)/scan_stitch.tcl))
 $(eval $(call flow_stage,3_3_place_gp,$(FLOW_DIR)/place.tcl))
 $(eval $(call flow_stage,3_4_place_resized,$(FLOW_DIR)/padding.tcl))
 $(eval $(call flow_stage,4_1_cts,$(FLOW_DIR)/clock_pre.tcl $(FLOW_DIR)/clock_post.tcl $(FLOW_DIR)/clock_nets.tcl \
-  $(CLOCK_LEAF_TCL)))
+  $(CLOCK_LEAF_TCL) $(CLOCK_TRUNK_TCL)))
 $(eval $(call flow_stage,5_1_grt,$(FLOW_DIR)/route_pre.tcl $(FLOW_DIR)/route_checks.tcl $(FLOW_DIR)/routing.tcl))
 $(eval $(call flow_stage,5_2_route,$(FLOW_DIR)/wire_checks.tcl))
 $(eval $(call flow_stage,6_report,$(FLOW_DIR)/final_report.tcl,$(FLOW_LOGS)/6_report.log))
