@@ -43,6 +43,9 @@ export POST_SYNTH_TCL = $(FLOW_DIR)/constraints.tcl
 export OUTLINE_UTILIZATION = 52
 export OUTLINE_ASPECT = 1.4
 export OUTLINE_MARGIN = 2.16
+# Frozen with the RTL: 52.0% of the core for the netlist of 38,483 cells.
+export DIE_AREA = 0.000 0.000 216.000 155.520
+export CORE_AREA = 2.160 2.160 213.840 153.360
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export IO_CONSTRAINTS = $(FLOW_DIR)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
