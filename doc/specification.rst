@@ -492,6 +492,28 @@ cells (taps and macros aside). The clock tree and hold repair at the fast
 corner are expected to add 3,000 to 5,000 more, which brings the block to
 about 46,000 placed cells.
 
+RTL freeze
+----------
+
+The RTL is frozen at the commit "Outline frozen with the RTL". The outline
+that 52% starting utilization gives for the frozen netlist is fixed from
+then on in the flow's settings:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - die
+     - 216.000 x 155.520 um (``die_area_um2`` 33,592.32)
+   * - core
+     - 211.680 x 151.200 um, 2.16 um inside the die
+   * - starting utilization
+     - 52.1% (6,156.6 um2 of cells and 10,533.6 um2 of macros)
+
+A later RTL change needs a reason from a report, a review finding or a
+failing test.
+
 Clocks and resets
 -----------------
 

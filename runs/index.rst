@@ -37,6 +37,83 @@ fill and macros.
      - not routed
      - 43,107
      - 7,140
+   * - r03a first run to GDS
+     - routed, GDS
+     - 0 (+23.4)
+     - 0
+     - +8.7 (FF)
+     - 8 edges
+     - 0
+     - 48,193
+     - 7,652.6
+   * - r03b pin-access reserve
+     - routed, GDS
+     - 0 (+20.7)
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 0
+     - 48,203
+     - 7,661.8
+   * - r03c SRAM clock feed
+     - routed, GDS
+     - 0 (+29.5)
+     - 0
+     - +8.7 (FF)
+     - 0
+     - 0
+     - 49,313
+     - 7,750.4
+   * - r03d clock leaf layers
+     - routed, GDS
+     - 0 (+20.3)
+     - 0
+     - -0.7 (FF)
+     - 0
+     - 0
+     - 49,724
+     - 7,783.1
+   * - r03e hold margin 15 ps (r04 sign-off)
+     - routed, GDS
+     - 0 (+25.6)
+     - 0
+     - -20.2 (shift, sign-off)
+     - 0
+     - 0
+     - 51,892
+     - 7,968.0
+   * - r03f scan_en early delay (r05 sign-off)
+     - routed, GDS
+     - 0 (+20.7)
+     - 0
+     - +7.5 (shift FF, sign-off)
+     - 0
+     - 0
+     - 52,166
+     - 8,019.1
+   * - r06 trunk layer range
+     - routed, GDS
+     - 0 (+20.2)
+     - 0
+     - +7.4 (sign-off)
+     - 0
+     - 0
+     - 52,166
+     - 8,019.1
+   * - r07 frozen RTL (sign-off, SIGNOFF PASS)
+     - routed, GDS, views
+     - 0 (+42.5)
+     - 0
+     - +12.3 (shift FF)
+     - 0
+     - 0
+     - 52,112
+     - 7,991.7
 
-Records: ``r01_trial_three_lanes.rst``, ``r02_four_lanes_scan.rst`` and, for
-the testbench, ``b01_mutants.rst``.
+Records: ``r01_trial_three_lanes.rst``, ``r02_four_lanes_scan.rst``,
+``r03_routing.rst``, ``r04_first_signoff.rst``, ``r05_signoff_pass.rst``,
+``r06_clock_trunks.rst``, ``r07_frozen_rtl.rst`` and, for the testbench,
+``b01_mutants.rst``. From r03 on the slacks come from extracted parasitics:
+the flow's final report, or the sign-off run where the row says so.
+``runs/signoff.csv`` holds the figures of the last recorded sign-off run.
+``aod_routed.png`` is the routed layout of r07.
