@@ -29,12 +29,12 @@ First review
      - high
      - Block exponent and R normalization follow the data, so NDPs 6 dB or 36 dB apart report the same power.
      - The exponent (twice the block exponent, the R shift and the fixed gains) travels with the peak as ``res_pwr_man`` and ``res_pwr_exp``.
-     - ``test=errors`` (case pair6db: two NDPs 6.02 dB apart against the model)
+     - ``test=errors`` (case pair6db: two NDPs 6.02 dB apart against the model; cases fullscale, smallcal and loud for the ends of the exponent ranges)
    * - DR-3
      - high
      - Phase-gated clocks are closed during the synchronous reset, so registers behind them leave reset unknown.
      - Every clock gate is open while its domain's synchronized reset is asserted.
-     - Four-state reset simulation (no control output unknown after reset); gate-level runs from all ones and random starts (sign-off gatesim)
+     - ``make reset-x`` (four-state simulation from an unknown start: no control output unknown after each domain's reset); sign-off gatesim from all ones and three random starts
    * - DR-4
      - high
      - A short ``rst_n`` pulse during a ring request is missed by the ring side; both sides then wait forever.
@@ -44,7 +44,7 @@ First review
      - medium
      - In tone-major order the read for (k, 2) comes before the write for (k, 1), and a term is lost.
      - A bin whose tone group is still in the read-modify-write pipeline is held.
-     - ``test=order`` (case tonemajor against the model)
+     - ``test=order`` (cases tonemajor, onebin and onesym against the model)
    * - DR-6
      - medium
      - A reset or lost bin in mid-NDP leaves partial sums, and a normal-looking wrong angle follows.
@@ -59,7 +59,7 @@ First review
      - medium
      - The pass-through valid flop is clocked ahead of the 256 gated data flops, beyond the port-register skew allowed.
      - The valid flop has a matching clock gate, so all 257 flops see one gate level.
-     - Sign-off clocks check after the clock tree; own script for the 257 arrivals (with the first full layout)
+     - Sign-off clocks check; ``make clock-spread`` on the routed design (the 257 flops within 1.7 ps of their mean at SS, run r07)
 
 Second review
 -------------
@@ -102,9 +102,27 @@ Second review
      - medium
      - After a ring reset in mid-frame, data words can be taken as a header.
      - Frames are separated by an idle cycle. After reset the node neither parses nor forwards until ``rng_i_valid`` has been low. A frame of the wrong length has no effect.
-     - ``test=reset_ring``, ``test=ring`` (long and short frames)
+     - ``test=reset_ring`` (including writes cut by a ring reset, with the tables checked after), ``test=ring`` (long and short frames)
 
-Checks that found no fault: the schedule (about 15,140 cycles at three
+Found in verification
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - V-1
+     - medium
+     - At a fast ring clock a read finished between a poll's outcome slot and its data slot: the poll showed pending with the value already in the data slot.
+     - Both slots answer from one snapshot taken at the outcome slot; the interface specification says so.
+     - ``test=ring``, ``test=reset_ring``
+
+Checks of the first review that found no fault: the schedule (about 15,140 cycles at three
 lanes, 18,200 at two and 13,600 at four, against 20,000), the three memory
 word layouts, the 16-bit store width for an eight-symbol sum, the two-cycle
 read-modify-write on single-port macros, the SRAM read and write paths with
