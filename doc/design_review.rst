@@ -120,7 +120,7 @@ Found in verification
      - medium
      - At a fast ring clock a read finished between a poll's outcome slot and its data slot: the poll showed pending with the value already in the data slot.
      - Both slots answer from one snapshot taken at the outcome slot; the interface specification says so.
-     - Open: ``test=ring`` polls reads at the 10 ns ring clock only, so no directed test yet makes an access finish between the two slots.
+     - ``test=ring`` (32 reads polled back to back at a 2 ns ring clock; the RTL before the fix fails it)
 
 Checks of the first review that found no fault: the schedule (about 15,140 cycles at three
 lanes, 18,200 at two and 13,600 at four, against 20,000), the three memory
