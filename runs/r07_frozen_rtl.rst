@@ -64,7 +64,9 @@ on the same database.
      - 105
      - 0
 
-The fault tests of the own scripts ran on the same database (see the README
-for the command). Not judged by any check here: the flat timing across a
+The own scripts and their fault tests ran on the same database with
+``make -k checks checks-faults`` and the final netlist: every check passed,
+and the six fault tests passed 29 of 29 cases (23 minutes, most of it the
+scan simulation's two netlist builds). Not judged by any check here: the flat timing across a
 hierarchy (the block is one level), and the Liberty views against the
 layout, which no level above reads yet.
