@@ -303,8 +303,10 @@ Power grid after routing
 The platform copy gives M8 and M9 their resistance, so the drop analysis of
 the stock final report runs. With its own feed it reports a worst drop of
 38.3 mV on VDD and 44.7 mV on VSS at 0.63 V (6.1% and 7.1%), far above the
-5.9 mV of the estimate at placement. The two have not been reconciled yet,
-and the analysis with the real supply sources is still to come.
+5.9 mV of the estimate at placement. The sign-off run, which feeds each
+rail over its 20 pin shapes on M9, reads 2.09% (14.6 mV) on the same kind of
+database (run r07). The flow's figure has not been reconciled with it, and
+the chip's real bump positions are not known yet.
 
 Note that the M6 and M7 straps, 0.16 um wide, keep only the minimum spacing
 of 0.032 um to the reserved tracks beside them. The LEF's spacing table asks

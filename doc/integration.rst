@@ -18,6 +18,11 @@ Placement in the chip
   chip's own nets between the radio controller and the MAC. Counting the
   platform's M6 and M7 tracks from zero, from the first track of each
   layer's grid, track 3 of every 4 is reserved (3, 7, 11 and so on).
+- The block's M6 and M7 straps are 0.16 um wide and keep only the minimum
+  spacing of 0.032 um to the reserved tracks beside them. The LEF asks
+  0.072 um next to a wire that wide, so a chip wire on a reserved track
+  beside a strap breaks that rule. This is open; straps of one track width
+  would remove it.
 
 Clocks and resets
 -----------------
@@ -64,7 +69,8 @@ Power
 -----
 
 The block's static IR drop target is 3% per rail, and the chip's share of
-the drop above the block's pins adds to it. The drop analysis assumes
+the drop above the block's pins adds to it. With each rail fed over its 20
+pin shapes on M9 the block reads 2.09% (14.6 mV, run r07). The drop analysis assumes
 3 mW for each 256x64 SRAM and 5 mW for each 256x128 SRAM at full activity.
 
 Hand-off views
