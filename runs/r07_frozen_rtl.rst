@@ -70,3 +70,11 @@ and the six fault tests passed 29 of 29 cases (23 minutes, most of it the
 scan simulation's two netlist builds). Not judged by any check here: the flat timing across a
 hierarchy (the block is one level), and the Liberty views against the
 layout, which no level above reads yet.
+
+``make signoff`` was then run from a clean checkout of the same commit, with
+an empty home folder: synthesis, the flow to GDS and the views, the own
+scripts and fault tests, and the whole sign-off run took 34 minutes and gave
+the same cell counts and clock spreads, every own check passing, and
+``SIGNOFF PASS aod: 28 passed`` with the record check (19 figures) within
+its 2%. The lock check was not applicable there, since that checkout had no
+locked limits beside it.
