@@ -81,7 +81,8 @@
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_bus",
-      "+test=reset_all"
+      "+test=reset_all",
+      "+test=scan_capture"
     ]
   },
   "spec": "doc/specification.rst",

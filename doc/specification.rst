@@ -565,6 +565,13 @@ No port accepts a transfer while the logic behind it is in reset:
 ``fft_ready`` is low, ``bus_i_valid`` and ``rng_i_valid`` are ignored, and
 ``res_valid``, ``bus_o_valid`` and ``rng_o_valid`` are low.
 
+A ring access is launched at the ``rng_clk`` edge at which its answer slot
+leaves the node. If the node is in reset at that edge, the access is not
+launched and has no effect. Otherwise its request stays high for at least one
+ring cycle, which is long enough for the ``clk`` side, so the access takes
+effect even when ``rng_rst_n`` follows at once. The ring side sees the ``clk``
+domain's reset, and its release, through two ``rng_clk`` flops.
+
 Modes and test
 --------------
 
@@ -598,3 +605,18 @@ each accumulator entry and register bank by its enable, and every SRAM's
 The pass-through data register is gated by ``bus_i_valid``, and its valid
 flop by a matching gate enabled by ``bus_i_valid`` or ``bus_o_valid``, so
 that all 257 flops see one gate level.
+
+With ``scan_en`` high every clock gate is open, so each register takes its
+next value at every edge of its clock. The phase, valid and handshake
+registers do not rely on their gates, so an idle estimator stays idle
+(``fft_ready`` high, ``res_valid`` low, STATUS unchanged) and an estimate
+that is running still ends with a result within the schedule's bound. The
+value of that result, and the fate of an NDP in reception, are not defined,
+because the data registers behind the gates do not hold. The result outputs
+can change, ``bus_o_data`` takes ``bus_i_data`` at every edge, and the ring
+payload takes every ring word, so no access may be sent. Polls and frames for
+other nodes pass the node as usual. A payload that reads as a CONFIG or
+GROUPS write is carried out while such writes are allowed, so enable must be
+set before ``scan_en`` rises, or the configuration written again after it
+falls. The first NDP after ``scan_en`` has fallen, with the estimator idle,
+gives its normal result.

@@ -75,23 +75,18 @@ reason = "access outcome and read data, held with the acknowledge; the ring side
 # COVERAGE
 [[coverage.exclude]]
 module = "aod_bsc"
-text = ["if (start) begin", "default: begin"]
-reason = "the unit clock is gated by start, state != IDLE and rst, so IDLE sees an edge only with start high, and only scan_en, which is 0 in functional mode, opens the gate otherwise; the state register is reset to IDLE and loaded only with its five codes, so the default item is never taken"
+text = ["default: begin"]
+reason = "the state register is reset to IDLE and loaded only with its five codes, so the default item is never taken"
 
 [[coverage.exclude]]
 module = "aod_cor"
-text = ["if (start) begin", "default: begin"]
-reason = "the control clock is gated by state != IDLE, start and rst, so IDLE sees an edge only with start high, and only scan_en, which is 0 in functional mode, opens the gate otherwise; the state register is reset to IDLE and loaded only with its six codes, so the default item is never taken"
+text = ["default: begin"]
+reason = "the state register is reset to IDLE and loaded only with its six codes, so the default item is never taken"
 
 [[coverage.exclude]]
 module = "aod_ref"
-text = ["if (start) begin", "default: begin"]
-reason = "the unit clock is gated by start, state != IDLE and rst, so IDLE sees an edge only with start high, and only scan_en, which is 0 in functional mode, opens the gate otherwise; the state register is reset to IDLE and loaded only with its six codes, so the default item is never taken"
-
-[[coverage.exclude]]
-module = "aod_ring"
-text = ["end else if (finish) begin"]
-reason = "the access record's clock is gated by launch, finish and rst, so an edge with neither launch nor finish comes only from scan_en, which is 0 in functional mode"
+text = ["default: begin"]
+reason = "the state register is reset to IDLE and loaded only with its six codes, so the default item is never taken"
 
 [[coverage.exclude]]
 module = "aod_regs"
