@@ -52,25 +52,33 @@ and its instance name, and compute the positions from the core size.
      - y
    * - ``u_sep/u_store_r0_m0`` to ``m3``
      - north-west
-     - 0 (MY), 29.68 (R0), 46.40 (MY), 76.08 (R0)
-     - 107.04
+     - 0 (MY), 29.68 (R0), 46.616 (MY), 76.296 (R0)
+     - 109.20
    * - ``u_sep/u_store_r1_m0`` to ``m3``
      - south-west
      - as bank 0
      - 0
    * - ``u_cor/u_cal_m0`` to ``m2``
      - south-centre
-     - 105.786 (R0), 122.506 (MY), 152.186 (R0)
+     - 106.002 (R0), 122.938 (MY), 152.618 (R0)
      - 0
    * - ``u_bsc/u_stv_m0``, ``m1``
      - north-east
-     - 162.904 (MY), 192.584 (R0)
-     - 65.04
+     - 165.28 (MY), 194.96 (R0)
+     - 67.20
 
 - Only R0 and MY are used, so the pins of each macro lie on one vertical
   edge, on M4. Pairs face their pin edges across a 12.96 um channel and
-  stand back to back otherwise. Calibration macro 0 faces the correction
-  logic to the west of it.
+  stand back to back otherwise, 0.216 um apart. Calibration macro 0 faces
+  the correction logic to the west of it.
+- The macro LEF covers M1 to M4 with obstructions over the whole outline,
+  up to its edges, and gives no rule that lets two macros abut. Back to
+  back without a gap, obstruction meets obstruction at zero spacing, and the
+  router warned of it (``3 pair(s) of macros abut, and their pins or
+  obstructions meet or are too near (first: u_cor.u_cal_m0.u_macro and
+  u_cor.u_cal_m1.u_macro)``, run r07). The gap of 0.216 um (four sites) is
+  three times the widest spacing of M1 to M4 (0.072 um on M4 beside a wire
+  wider than 0.024 um). The warning is gone from run r08 on.
 - Macros that touch the core edge are flush with it, so no short rows are
   left there. Rows are cut 1.08 um around each macro.
 - Origins are on the manufacturing grid, and the M4 pins of the macros lie
@@ -135,11 +143,15 @@ the die:
 - The run-time platform copy (``flow/platform.py``, under ``build/``) leaves
   these tracks out of the track grid.
 - After the grid is built, a routing obstruction of minimum width covers each
-  of them (599 on M6, 834 on M7). The grid generator cuts its straps at
+  of them (607 on M6, 843 on M7). The grid generator cuts its straps at
   obstructions, so they must come after it.
-- The M6 and M7 straps are 0.16 um wide and cover the three free tracks
-  between two reserved ones, with minimum spacing to both. A check after the
-  grid finds no supply shape on a reserved track.
+- A wire of minimum width on a reserved track must keep the LEF's spacing to
+  every shape of the block. So no shape may come closer to the track's
+  centre line than half a minimum width (0.016 um) plus the spacing that the
+  LEF's table asks beside that shape: 0.032 um beside a shape up to 0.032 um
+  wide, 0.072 um beside a wider one. A check after the grid holds the supply
+  shapes to this clearance, and the layout rule check holds every shape of
+  the final layout to it.
 
 The obstructions stay in the database through routing and into
 ``6_final.odb``. Only the DEF for sign-off and the abstract leave them out
@@ -164,17 +176,43 @@ Power grid
      - 5.4 (2.7 over SRAMs)
      - straps; over SRAMs they meet the M4 supply pins
    * - M6
-     - 0.16
-     - 5.376 (21 periods of 0.256)
+     - 0.032, two tracks a strap
+     - 2.816 (11 groups of four tracks)
      - straps between reserved tracks
    * - M7
-     - 0.16
-     - 10.752
+     - 0.032, two tracks a strap
+     - 5.376 (21 groups)
      - straps to the mesh, between reserved tracks
    * - M8, M9
      - 1.6
      - 10.8
      - mesh; the M9 straps are the block's supply pins
+
+The M6 and M7 straps follow from the reserved tracks, which are 0.256 um
+apart. A strap wider than 0.032 um needs 0.072 um to a wire on the reserved
+track beside it, so it could be at most 0.256 - 2 (0.016 + 0.072) = 0.08 um
+wide. The LEF's width table allows only 0.032 um, 0.16 um and wider on M6 and
+M7, and the grid generator refuses 0.08 um (PDN-0114). A single track of
+0.032 um is therefore the only legal strap. It keeps 0.032 um to a wire on
+the reserved track even from the free track next to it.
+
+- Each strap of a net is two such tracks, the first and third free track of
+  a group, 0.128 um apart, so that their V5 and V6 cuts keep the cut spacing
+  (0.033 and 0.045 um). On neighbouring tracks, 0.064 um apart, the cuts
+  would stand only 0.032 um apart. The other net takes the same two tracks of
+  the next group.
+- Two tracks carry 0.064 um of metal against 0.16 um in the earlier strap, so
+  the pitch is halved on both layers, which also doubles the vias to M5 and
+  between M6 and M7. With the earlier placement, fed over the top layer at
+  the slow corner with the default activity, the earlier grid read a worst
+  drop of 8.1% and 8.2% (VDD, VSS), two-track straps at the earlier pitches
+  9.6% and 10.5%, and at these pitches 6.7% and 6.8%.
+- The straps take 4 of the 33 free tracks of each M6 period (12%, against
+  9.5% before) and 4 of the 63 of each M7 period (6.3%, against 4.8%).
+- The grid generator builds no via between the 0.12 um M5 straps and the
+  0.032 um M6 straps: it reports each one as failed, with or without VIA56
+  as a fixed via. The hook after the grid places two VIA56 cuts at each
+  crossing instead, 0.058 um apart (``flow/strap_vias.tcl``).
 
 The M6 to M7 vias take a cut pitch of 0.078 um (V6 spacing 0.046 um) and the
 M8 to M9 vias 0.114 um. The platform copy gives M8 and M9 a resistance of
@@ -292,10 +330,12 @@ out above. The reserved-track obstructions stay in force in every stage.
   wire below M6 longer than 2.5 um, which leaves vias and ways into pins.
 
 The DEF for sign-off (``6_final.def``) is written from ``6_final.odb`` after
-the final report. It leaves the obstructions out, as the stock report does,
-because the router's rule check reads them as metal: it finds 196 spacing
-markers between them and the straps, and none without them. The GDS is
-merged from that DEF by the flow's KLayout step.
+the final report. It leaves the obstructions out, as the stock report does.
+``make -f flow/flow.mk reserved-drc`` runs the router's rule check on
+``6_final.odb`` with the obstructions kept, which stands for a wire of
+minimum width on every reserved track. With the 0.16 um straps of run r07 it
+found 196 spacing markers between them and the straps. From run r08 on it
+finds none. The GDS is merged from the DEF by the flow's KLayout step.
 
 Power grid after routing
 ------------------------
@@ -307,13 +347,6 @@ the stock final report runs. With its own feed it reports a worst drop of
 rail over its 20 pin shapes on M9, reads 2.09% (14.6 mV) on the same kind of
 database (run r07). The flow's figure has not been reconciled with it, and
 the chip's real bump positions are not known yet.
-
-Note that the M6 and M7 straps, 0.16 um wide, keep only the minimum spacing
-of 0.032 um to the reserved tracks beside them. The LEF's spacing table asks
-0.072 um next to a wire wider than 0.033 um. Nothing of the block lies on
-those tracks, so no rule breaks inside it, but a wire that the level above
-puts on a reserved track next to a strap would break it. Straps of one track
-width (0.032 um) would leave every reserved track usable.
 
 Hand-off views
 --------------

@@ -218,18 +218,22 @@ proc check_reserved_tracks {} {
         }
       }
     }
+    # A wire of minimum width on a reserved track needs the spacing that the
+    # LEF's table asks beside the wider of the two shapes.
     foreach shape $shapes {
       set low [expr {$horizontal ? [$shape yMin] : [$shape xMin]}]
       set high [expr {$horizontal ? [$shape yMax] : [$shape xMax]}]
-      set index [lsearch -bisect -integer $reserved [expr {$high + $half - 1}]]
-      if {$index >= 0 && [lindex $reserved $index] + $half > $low} {
+      set width [expr {min([$shape getDX], [$shape getDY])}]
+      set clearance [expr {$half + [$layer getSpacing [expr {max($width, [$layer getWidth])}]]}]
+      set next [lindex $reserved [expr {[lsearch -bisect -integer $reserved [expr {$low - $clearance}]] + 1}]]
+      if {$next ne "" && $next < $high + $clearance} {
         incr faults
       }
     }
     utl::info FLW 961 "Tracks: [llength $reserved] reserved $layer_name tracks, [llength $shapes] supply shapes on $layer_name."
   }
   if {$faults > 0} {
-    utl::error FLW 962 "Tracks: $faults supply shapes lie on reserved M6 or M7 tracks."
+    utl::error FLW 962 "Tracks: $faults supply shapes lie within the clearance of reserved M6 or M7 tracks."
   }
-  utl::info FLW 963 "Tracks: no supply shape on a reserved track."
+  utl::info FLW 963 "Tracks: no supply shape within the clearance of a reserved track."
 }

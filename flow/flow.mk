@@ -27,7 +27,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
 
 .DEFAULT_GOAL := place
-.PHONY: floorplan place place-views place-timing layout views picture picture-routed clean check-inputs FORCE
+.PHONY: floorplan place place-views place-timing layout reserved-drc views picture picture-routed clean check-inputs FORCE
 
 check-inputs:
 	@test -n "$(PNR_EXE)" || { echo "flow: PNR_EXE is not set (tools/tools.mk)"; exit 1; }
@@ -66,7 +66,7 @@ $(eval $(call flow_stage,2_1_floorplan,$(FLOW_DIR)/config.mk $(FLOW_DIR)/platfor
 $(eval $(call flow_stage,2_2_floorplan_macro,$(FLOW_DIR)/macros.tcl $(FLOW_DIR)/macro_checks.tcl $(FLOW_DIR)/checks.tcl \
   $(FLOW_DIR)/tracks.tcl))
 $(eval $(call flow_stage,2_3_floorplan_tapcell,$(FLOW_DIR)/taps.tcl))
-$(eval $(call flow_stage,2_4_floorplan_pdn,$(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/reserve.tcl))
+$(eval $(call flow_stage,2_4_floorplan_pdn,$(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/reserve.tcl $(FLOW_DIR)/strap_vias.tcl))
 $(eval $(call flow_stage,3_1_place_gp_skip_io,$(FLOW_DIR)/scan_stitch.tcl))
 $(eval $(call flow_stage,3_3_place_gp,$(FLOW_DIR)/place.tcl))
 $(eval $(call flow_stage,3_4_place_resized,$(FLOW_DIR)/padding.tcl))
@@ -99,6 +99,16 @@ layout: $(FLOW_RESULTS)/6_final_def.log
 $(FLOW_RESULTS)/6_final_def.log: $(FLOW_LOGS)/6_report.log $(FLOW_DIR)/write_final.tcl $(FLOW_DIR)/routing.tcl
 	FLOW_ODB=$(FLOW_RESULTS)/6_final.odb FLOW_DEF_OUT=$(FLOW_RESULTS)/6_final.def \
 	  $(PNR_EXE) -no_init -exit $(FLOW_DIR)/write_final.tcl > $@.tmp 2>&1
+	mv $@.tmp $@
+
+# RESERVED TRACKS
+# The router's rule check with the obstructions of the reserved tracks kept
+reserved-drc: $(FLOW_REPORTS)/reserved_drc.rpt
+
+$(FLOW_REPORTS)/reserved_drc.rpt: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/reserved_drc.tcl
+	FLOW_ODB=$< FLOW_REPORT=$@.tmp $(PNR_EXE) -no_init -exit $(FLOW_DIR)/reserved_drc.tcl > $(FLOW_LOGS)/reserved_drc.log 2>&1 \
+	  || { tail -3 $(FLOW_LOGS)/reserved_drc.log; exit 1; }
+	grep FLW-0971 $(FLOW_LOGS)/reserved_drc.log
 	mv $@.tmp $@
 
 # HAND-OFF VIEWS

@@ -12,6 +12,7 @@ set ::plan(height) [expr {[$core dy] / double($dbu)}]
 
 # PARAMETERS
 set ::plan(channel) 12.96        ;# between the pin edges of a pair
+set ::plan(back_gap) 0.216       ;# between the backs of two pairs
 set ::plan(corridor) 19.98       ;# bus corridor height, 74 rows
 set ::plan(fence_density) 0.5
 set ::plan(pin_keepout) 2.16     ;# pin regions stop short of macros
@@ -62,6 +63,7 @@ lassign $::plan(size,fakeram_256x128) w128 h128
 set width $::plan(width)
 set height $::plan(height)
 set channel $::plan(channel)
+set back_gap $::plan(back_gap)
 
 proc plan_snap {value step} {
   return [expr {round($value / $step) * $step}]
@@ -69,9 +71,12 @@ proc plan_snap {value step} {
 
 # Channel store: bank 0 along the north-west, bank 1 along the south-west.
 # Each pair faces its pins into a channel, and the pairs stand back to back.
-set bank_x [list 0 [expr {$w64 + $channel}] [expr {2 * $w64 + $channel}] [expr {3 * $w64 + 2 * $channel}]]
+# The macro's obstructions reach its edges, so backs keep a gap of three
+# times the widest spacing of M1 to M4 (0.072 um on M4).
+set bank_x [list 0 [expr {$w64 + $channel}] [expr {2 * $w64 + $channel + $back_gap}] \
+  [expr {3 * $w64 + 2 * $channel + $back_gap}]]
 set bank_orient {MY R0 MY R0}
-set ::plan(bank_end) [expr {4 * $w64 + 2 * $channel}]
+set ::plan(bank_end) [expr {4 * $w64 + 2 * $channel + $back_gap}]
 foreach {key inst} $::plan(store) {
   lassign [split $key ,] bank column
   set y [expr {$bank == 0 ? $height - $h64 : 0}]
@@ -88,11 +93,11 @@ foreach {key inst} $::plan(steer) {
 
 # Calibration table south-centre. Macro 0 faces the correction logic to the
 # west, macros 1 and 2 share a channel.
-set cal_width [expr {3 * $w64 + $channel}]
+set cal_width [expr {3 * $w64 + $channel + $back_gap}]
 set cal_x [plan_snap [expr {max($width / 2 - $cal_width / 2, $::plan(bank_end) + $channel)}] $::plan(site)]
 set ::plan(cal_end) [expr {$cal_x + $cal_width}]
 foreach {key inst} $::plan(cal) {
-  set x [lindex [list $cal_x [expr {$cal_x + $w64}] [expr {$cal_x + 2 * $w64 + $channel}]] $key]
+  set x [lindex [list $cal_x [expr {$cal_x + $w64 + $back_gap}] [expr {$cal_x + 2 * $w64 + $channel + $back_gap}]] $key]
   set ::plan(place,[$inst getName]) [list $x 0 [lindex {R0 MY R0} $key]]
 }
 

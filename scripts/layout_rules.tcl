@@ -75,7 +75,10 @@ foreach net [$block getNets] {
 
 # RESERVED TRACKS
 # Track 3 of every group of four on M6 and M7, counted from the die corner in
-# the kit's track grid, as the flow's platform copy leaves them out.
+# the kit's track grid, as the flow's platform copy leaves them out. A wire of
+# minimum width on such a track must keep the LEF's spacing to every shape of
+# the block, so no shape may come closer to the track's centre line than half
+# that width plus the spacing that the table asks beside the shape.
 set every [setting RESERVED_EVERY 4]
 set index [setting RESERVED_INDEX 3]
 set tracks_file [setting TRACKS_FILE $platform/openRoad/make_tracks.tcl]
@@ -98,42 +101,106 @@ foreach name {M6 M7} {
   dict set reserved $layer [list $axis $first $period [expr { [$layer getWidth] / 2 }] $name]
 }
 
-if { $routed == 0 } {
-  verdict 0 reserved-tracks "$layout has no routed signal wires, so there is nothing to check"
-} else {
-  set on_track {}
-  set checked 0
+# Signal wires and vias, supply wires and vias, block pins, and the whole
+# outline of a macro that has any shape on the layer
+proc track_shapes { layers } {
+  set block [ord::get_db_block]
+  set shapes {}
   foreach net [$block getNets] {
-    if { [supply $net] } {
+    if { ![supply $net] } {
+      foreach shape [shapes_of $net] {
+        lassign $shape layer box
+        if { $layer in $layers } {
+          lappend shapes [list $layer $box [$net getName]]
+        }
+      }
       continue
     }
-    foreach shape [shapes_of $net] {
-      lassign $shape layer box
-      if { ![dict exists $reserved $layer] } {
-        continue
-      }
-      incr checked
-      lassign [dict get $reserved $layer] axis first period half name
-      lassign $box x_low y_low x_high y_high
-      set low [expr { $axis eq "y" ? $y_low : $x_low }]
-      set high [expr { $axis eq "y" ? $y_high : $x_high }]
-      # The first reserved track above the shape's lower edge, less half a width
-      set track [expr { $first + $period * (int(floor(double($low - $half - $first) / $period)) + 1) }]
-      if { $track - $half < $high } {
-        lappend on_track "[$net getName] on $name at [at $box]"
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if { ![$sbox isVia] } {
+          if { [$sbox getTechLayer] in $layers } {
+            lappend shapes [list [$sbox getTechLayer] [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] [$net getName]]
+          }
+          continue
+        }
+        set via [$sbox getTechVia]
+        if { $via == "NULL" } {
+          set via [$sbox getBlockVia]
+        }
+        lassign [$sbox getViaXY] x y
+        foreach box [$via getBoxes] {
+          if { [$box getTechLayer] in $layers } {
+            lappend shapes [list [$box getTechLayer] [list [expr { $x + [$box xMin] }] [expr { $y + [$box yMin] }] \
+              [expr { $x + [$box xMax] }] [expr { $y + [$box yMax] }]] [$net getName]]
+          }
+        }
       }
     }
   }
-  set where [lmap {layer entry} $reserved {
-    lassign $entry axis first period half name
-    format "%s %s = %.3f + %.3fk um" $name $axis [um $first] [um $period]
-  }]
-  if { [llength $on_track] == 0 } {
-    verdict 1 reserved-tracks "no signal or clock shape on the reserved tracks ([join $where {, }]);\
-      $checked shapes on M6 and M7 in $routed routed nets"
-  } else {
-    verdict 0 reserved-tracks "[llength $on_track] shapes on reserved tracks: [sample $on_track]"
+  foreach term [$block getBTerms] {
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        if { [$box getTechLayer] in $layers } {
+          lappend shapes [list [$box getTechLayer] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] "pin [$term getName]"]
+        }
+      }
+    }
   }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if { ![$master isBlock] } {
+      continue
+    }
+    set boxes [$master getObstructions]
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        lappend boxes {*}[$mpin getGeometry]
+      }
+    }
+    set box [$inst getBBox]
+    foreach layer [lsort -unique [lmap geometry $boxes { $geometry getTechLayer }]] {
+      if { $layer in $layers } {
+        lappend shapes [list $layer [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] "macro [$inst getName]"]
+      }
+    }
+  }
+  return $shapes
+}
+
+set shapes [track_shapes [dict keys $reserved]]
+set counted [dict create]
+set close {}
+foreach shape $shapes {
+  lassign $shape layer box owner
+  lassign [dict get $reserved $layer] axis first period half name
+  lassign $box x_low y_low x_high y_high
+  set low [expr { $axis eq "y" ? $y_low : $x_low }]
+  set high [expr { $axis eq "y" ? $y_high : $x_high }]
+  set width [expr { min($x_high - $x_low, $y_high - $y_low) }]
+  set clearance [expr { $half + [$layer getSpacing [expr { max($width, [$layer getWidth]) }]] }]
+  dict incr counted $name
+  # The first reserved track beyond the shape's lower edge less the clearance
+  set track [expr { $first + $period * (int(floor(double($low - $clearance - $first) / $period)) + 1) }]
+  if { $track < $high + $clearance } {
+    set gap [expr { $track < $low ? $low - $track : ($track > $high ? $track - $high : 0) }]
+    lappend close [format "%s on %s at %s, %.3f um from the track's centre where %.3f um is needed" \
+      $owner $name [at $box] [um $gap] [um $clearance]]
+  }
+}
+set where [lmap {layer entry} $reserved {
+  lassign $entry axis first period half name
+  format "%s %s = %.3f + %.3fk um" $name $axis [um $first] [um $period]
+}]
+if { $routed == 0 } {
+  verdict 0 reserved-tracks "$layout has no routed signal wires, so there is nothing to check"
+} elseif { ![dict exists $counted M6] || ![dict exists $counted M7] } {
+  verdict 0 reserved-tracks "no shapes on M6 or M7 to check ([dict size $counted] layers)"
+} elseif { [llength $close] == 0 } {
+  verdict 1 reserved-tracks "no shape within the clearance of a reserved track ([join $where {, }]);\
+    [dict get $counted M6] shapes on M6 and [dict get $counted M7] on M7 in $routed routed nets, the grid and the pins"
+} else {
+  verdict 0 reserved-tracks "[llength $close] shapes within the clearance of reserved tracks: [sample $close]"
 }
 
 # PADDING

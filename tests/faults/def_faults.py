@@ -56,6 +56,24 @@ def reserved_track(text, args):
     sys.exit("no routed signal net")
 
 
+def wide_strap(text, args):
+    # One M6 strap of VDD widened to 0.16 um and centred on the middle track of
+    # its group, the shape that the earlier grid had
+    scale = units(text)
+    die_y = int(re.search(r"DIEAREA \( -?\d+ (-?\d+) ", text).group(1))
+    start, end = section(text, "SPECIALNETS")
+    match = re.search(r"^(\s+)NEW M6 (\d+) \+ SHAPE STRIPE \( (-?\d+) (-?\d+) \) \( (-?\d+) \d+ \)$",
+                      text[start:end], re.M)
+    if not match:
+        sys.exit("no M6 strap")
+    group = round(4 * 0.064 * scale)
+    middle = die_y + round(0.080 * scale)
+    y = middle + group * round((int(match.group(4)) - middle) / group)
+    strap = f"{match.group(1)}NEW M6 {round(0.16 * scale)} + SHAPE STRIPE ( {match.group(3)} {y} ) ( {match.group(5)} {y} )"
+    at = start + match.start()
+    return text[:at] + strap + text[start + match.end():]
+
+
 def padding(text, args):
     # A padded cell moved left until it abuts its neighbour
     sizes = widths()
@@ -118,7 +136,7 @@ def late_register(text, args):
 def main():
     parser = argparse.ArgumentParser(description="Write a DEF copy with one fault planted.")
     parser.add_argument("fault", choices=["no-wires", "reserved-track", "padding", "trunk-layer",
-                                          "core-grown", "late-register"])
+                                          "core-grown", "late-register", "wide-strap"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--master", default=r"AO22x1_", help="padded master, for padding")

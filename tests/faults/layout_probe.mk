@@ -20,6 +20,8 @@ export CORE_MARGIN = 2
 export PLACE_DENSITY = 0.55
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+# The block's own grid, whose straps keep clear of the reserved tracks
+export PDN_TCL = $(PROJECT_DIR)/flow/pdn.tcl
 export POST_PDN_TCL = $(PROBE_DIR)/layout_probe_reserve.tcl
 
 # PADDING AND CLOCK LAYERS

@@ -34,7 +34,8 @@ run "$good"
 expect "the routed probe passes all three rules" "$([[ $status -eq 0 ]] && [[ $(grep -c '^PASS' "$work/out") -eq 3 ]] && echo yes)"
 
 for case in "no-wires reserved-tracks no routed" "no-wires clock-trunks no routed" \
-            "reserved-track reserved-tracks on reserved tracks" "padding padding touch a neighbour" \
+            "reserved-track reserved-tracks within the clearance" "wide-strap reserved-tracks VDD on M6" \
+            "padding padding touch a neighbour" \
             "trunk-layer clock-trunks faults"; do
   read -r fault rule words <<< "$case"
   if ! python3 tests/faults/def_faults.py "$fault" "$good" "$work/$fault.def" > "$work/out" 2>&1; then
