@@ -151,7 +151,8 @@ floorplan-check: place
 # stop the sign-off run, but fails the target.
 FINAL_NETLIST ?= build/flow/results/asap7/$(TOP)/base/6_final.v
 signoff: views
-	$(MAKE) -k checks checks-faults SCAN_NETLIST=$(FINAL_NETLIST) SLVT_NETLIST=$(FINAL_NETLIST); \
+	$(MAKE) -k checks checks-faults handoff-check model-check abstract-check views-repeat views-faults \
+	  SCAN_NETLIST=$(FINAL_NETLIST) SLVT_NETLIST=$(FINAL_NETLIST); \
 	  status=$$?; $(SIGNOFF) run $(CONFIG) || exit 1; exit $$status
 
 # What CI runs
@@ -162,3 +163,4 @@ clean:
 
 # OWN SIGN-OFF SCRIPTS
 include signoff/checks.mk
+include signoff/views.mk

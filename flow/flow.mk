@@ -113,17 +113,21 @@ $(FLOW_REPORTS)/reserved_drc.rpt: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/reserv
 
 # HAND-OFF VIEWS
 # LEF abstract, netlist, constraints, and a timing view and parasitics for
-# each corner, each corner in a session of its own.
+# each corner, each corner in a session of its own. FLOW_RESULTS may name a
+# frozen copy of the results, which the flow then leaves alone.
 FLOW_VIEWS = $(FLOW_WORK)/views
-FLOW_MODE_SDCS = $(FLOW_PROJECT)/constraints/aod_func.sdc $(FLOW_PROJECT)/constraints/aod_shift.sdc
+FLOW_MODES = func shift
 VIEW_CORNERS = SS TT FF
 lower = $(subst S,s,$(subst T,t,$(subst F,f,$(1))))
 
-views: $(FLOW_VIEWS)/aod.lef $(FLOW_VIEWS)/aod.v $(addprefix $(FLOW_VIEWS)/,$(notdir $(FLOW_MODE_SDCS))) \
+views: $(FLOW_VIEWS)/aod.lef $(FLOW_VIEWS)/aod.v $(foreach mode,$(FLOW_MODES),$(FLOW_VIEWS)/aod_$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),$(FLOW_VIEWS)/aod_$(call lower,$(corner)).lib)
 	ls -l $(FLOW_VIEWS)
 
-$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v: $(FLOW_LOGS)/6_report.log
+ifeq ($(FLOW_RESULTS),$(FLOW_WORK)/results/asap7/aod/base)
+$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef: $(FLOW_LOGS)/6_report.log
+$(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/6_final_def.log
+endif
 
 $(FLOW_VIEWS)/aod.lef: $(FLOW_RESULTS)/6_final.odb $(FLOW_DIR)/abstract.tcl $(FLOW_DIR)/abstract.py
 	mkdir -p $(@D)
@@ -136,10 +140,28 @@ $(FLOW_VIEWS)/aod.v: $(FLOW_RESULTS)/6_final.v
 	mkdir -p $(@D)
 	cp $< $@
 
-$(FLOW_VIEWS)/%.sdc: $(FLOW_PROJECT)/constraints/%.sdc
-	mkdir -p $(@D)
-	cp $< $@
+# HAND-OFF SDCS
+# Each mode's constraints with the port budgets resolved on the final layout,
+# with SS and FF loaded together. openroad resolves them, because it times as
+# sign-off does. The router's own timer chose reference registers whose clock
+# arrival was up to 1.2 ps off in a plain STA session.
+HANDOFF_TOOL ?= openroad
+HANDOFF_CORNERS = SS FF
+HANDOFF_LEFS = $(addprefix $(FLOW_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
+  asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram_256x128.lef)
 
+$(FLOW_VIEWS)/aod_%.sdc: $(FLOW_PROJECT)/constraints/aod_%.sdc $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.spef \
+  $(FLOW_DIR)/handoff_sdc.tcl
+	mkdir -p $(@D)
+	FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_CORNERS="$(HANDOFF_CORNERS)" FLOW_MODE_SDC=$< \
+	  FLOW_LEFS="$(HANDOFF_LEFS)" FLOW_DEF=$(FLOW_RESULTS)/6_final.def FLOW_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  FLOW_SDC_OUT=$@.tmp $(HANDOFF_TOOL) -no_init -no_splash -exit $(FLOW_DIR)/handoff_sdc.tcl > $(@:.sdc=.log) 2>&1 \
+	  || { tail -5 $(@:.sdc=.log); exit 1; }
+	mv $@.tmp $@
+
+# TIMING MODELS
+# The model SDC leaves out set_driving_cell, because a model could count the
+# clock port's driver into every arc.
 $(FLOW_VIEWS)/aod_model.sdc: $(FLOW_PROJECT)/constraints/aod_func.sdc
 	mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
