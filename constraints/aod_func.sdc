@@ -77,7 +77,11 @@ set_output_delay {*}$outside -min 0 [get_ports rng_o_*]
 # SCAN PORTS
 if {$test_inputs_free} {
     # The flow times the chains at the functional clocks, with half of each
-    # domain's period outside, as in shift mode.
+    # domain's period outside, as in shift mode. The early delay of the scan
+    # inputs lies 25 ps below shift mode's, so that hold repair leaves these
+    # port paths that much more margin: detailed routing took up to 20 ps of
+    # it (run r08).
+    set scan_in_early -25
     set clk_scan_in {}
     set clk_scan_out {}
     for {set bit 0} {$bit < 14} {incr bit} {
@@ -86,19 +90,19 @@ if {$test_inputs_free} {
     }
     set outside [at_mean_arrival clk]
     set_input_delay {*}$outside -max [expr {$clk_period / 2}] [get_ports $clk_scan_in]
-    set_input_delay {*}$outside -min 0 [get_ports $clk_scan_in]
+    set_input_delay {*}$outside -min $scan_in_early [get_ports $clk_scan_in]
     set_output_delay {*}$outside -max [expr {$clk_period / 2}] [get_ports $clk_scan_out]
     set_output_delay {*}$outside -min 0 [get_ports $clk_scan_out]
 
     set outside [at_mean_arrival bus_clk]
     set_input_delay {*}$outside -max [expr {$bus_clk_period / 2}] [get_ports {scan_in[14]}]
-    set_input_delay {*}$outside -min 0 [get_ports {scan_in[14]}]
+    set_input_delay {*}$outside -min $scan_in_early [get_ports {scan_in[14]}]
     set_output_delay {*}$outside -max [expr {$bus_clk_period / 2}] [get_ports {scan_out[14]}]
     set_output_delay {*}$outside -min 0 [get_ports {scan_out[14]}]
 
     set outside [at_mean_arrival rng_clk]
     set_input_delay {*}$outside -max [expr {$rng_clk_period / 2}] [get_ports {scan_in[15]}]
-    set_input_delay {*}$outside -min 0 [get_ports {scan_in[15]}]
+    set_input_delay {*}$outside -min $scan_in_early [get_ports {scan_in[15]}]
     set_output_delay {*}$outside -max [expr {$rng_clk_period / 2}] [get_ports {scan_out[15]}]
     set_output_delay {*}$outside -min 0 [get_ports {scan_out[15]}]
 

@@ -165,6 +165,35 @@ foreach entry $buffers {
     $pin_name [$buffer getName] [[$buffer getMaster] getName] $neighbour_name [expr {$neighbour_distance / double($dbu)}] \
     $levels $offset $corner]
 }
+# TRUNK DRIVERS UNDER SRAM FEEDS
+# A feed moved up the tree can load a small trunk buffer with several SRAM
+# buffers, which slows every leaf below it: four on one BUFx2 once put a port
+# register 51 ps behind the mean. Such a driver takes the SRAM buffers' master
+# once its output slew at the slow corner passes 60 ps, the sign-off limit at
+# register clock pins.
+set feeds {}
+foreach entry $buffers {
+  lappend feeds [[feed_pin [lindex $entry 0]] getNet]
+}
+foreach feed [lsort -unique $feeds] {
+  foreach pin [$feed getITerms] {
+    if {![$pin isOutputSignal]} {
+      continue
+    }
+    set driver [$pin getInst]
+    set slew [get_property [get_pins [$driver getName]/[[$pin getMTerm] getName]] slew_max]
+    if {$slew > 60.0 && [clock_cell_is [[$driver getMaster] getName] is_buffer]
+        && [[$driver getMaster] getWidth] < [$master getWidth]} {
+      set old_master [[$driver getMaster] getName]
+      replace_cell [get_cells [$driver getName]] [$master getName]
+      lappend report [format "%s (%s) drives %s at %.1f ps, now %s" [$driver getName] $old_master \
+        [$feed getName] $slew [$master getName]]
+    }
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
 foreach line $report {
   utl::info FLW 1003 "Clock tree: $line."
 }
