@@ -147,13 +147,15 @@ floorplan-check: place
 	scripts/test_check_floorplan.sh $(PLACED_DEF)
 
 # From a clean checkout to GDS, then the project's own scripts on the final
-# netlist and layout, then the whole sign-off run. A failing script does not
-# stop the sign-off run, but fails the target.
+# netlist and layout, then the whole sign-off run, and the drop at the M9 pins
+# with the power that the run wrote. A failing script does not stop the
+# sign-off run, but fails the target.
 FINAL_NETLIST ?= build/flow/results/asap7/$(TOP)/base/6_final.v
 signoff: views
 	$(MAKE) -k checks checks-faults handoff-check model-check abstract-check views-repeat views-faults \
 	  SCAN_NETLIST=$(FINAL_NETLIST) SLVT_NETLIST=$(FINAL_NETLIST); \
-	  status=$$?; $(SIGNOFF) run $(CONFIG) || exit 1; exit $$status
+	  status=$$?; $(SIGNOFF) run $(CONFIG) || exit 1; \
+	  $(MAKE) ir-feed ir-feed-faults || status=1; exit $$status
 
 # What CI runs
 check: model bench synth equiv place equiv-place early crossings floorplan-check reset-x reset-x-faults slvt-share slvt-share-faults
@@ -164,3 +166,4 @@ clean:
 # OWN SIGN-OFF SCRIPTS
 include signoff/checks.mk
 include signoff/views.mk
+include scripts/ir.mk

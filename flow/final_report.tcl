@@ -40,3 +40,28 @@ foreach line $lines {
 report_clock_skew
 report_clock_latency
 clock_report $::env(REPORTS_DIR)/6_clocks.rpt
+
+# DROP AT THE M9 PINS
+# Each rail is fed over its M9 pin shapes, as the level above and sign-off
+# feed it: squares as wide as the strap, end to end along each shape. The
+# power is the timer's at the slow corner with its default activity.
+foreach {net volts} [concat $::env(PWR_NETS_VOLTAGES) $::env(GND_NETS_VOLTAGES)] {
+  set feed $::env(REPORTS_DIR)/6_$net.vsrc
+  set stream [open $feed w]
+  foreach bterm [[$block findNet $net] getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] ne "M9"} {
+          continue
+        }
+        set side [$box getDX]
+        for {set y [expr {[$box yMin] + $side / 2}]} {$y < [$box yMax]} {incr y $side} {
+          puts $stream [format "%.4f, %.4f, %.4f, %s" [expr {([$box xMin] + $side / 2.0) / $dbu}] \
+            [expr {double($y) / $dbu}] [expr {double($side) / $dbu}] $volts]
+        }
+      }
+    }
+  }
+  close $stream
+  analyze_power_grid -net $net -vsrc $feed -voltage_file $::env(REPORTS_DIR)/6_$net.voltage.csv
+}
