@@ -34,6 +34,10 @@ endef
 # $(RESET_SIM) FILE_LIST runs the reset bench from an unknown start.
 RESET_SIM := $(SIM) sim --seed 1 --top reset_x_tb -f
 
+# TESTBENCH SIMULATION
+# $(BENCH_SIM) FILE_LIST +test=NAME runs the testbench on a copy of the RTL.
+BENCH_SIM := $(SIM) sim --seed 1 --threads 4 --top aod_tb -f
+
 # LAYOUT HOOKS
 # Holding the clock tree's leaf nets to low layers needs the router's own command.
 export CLOCK_LEAF_TCL := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))/clock_leaves.tcl
