@@ -158,7 +158,7 @@ signoff: views
 	  $(MAKE) ir-feed ir-feed-faults || status=1; exit $$status
 
 # What CI runs
-check: model bench synth equiv place equiv-place early crossings floorplan-check reset-x reset-x-faults slvt-share slvt-share-faults
+check: model bench lanes lanes-faults synth equiv place equiv-place early crossings floorplan-check reset-x reset-x-faults slvt-share slvt-share-faults
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) build/signoff
@@ -167,3 +167,6 @@ clean:
 include signoff/checks.mk
 include signoff/views.mk
 include scripts/ir.mk
+include scripts/lanes.mk
+include tools/mutant.mk
+include tests/mutants/mutants.mk

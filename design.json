@@ -100,7 +100,7 @@
   },
   "goal": {
     "figure": "estimate_cycles_at_3_lanes",
-    "claimed": null
+    "claimed": 15139
   },
   "lineage": {
     "kind": "own",

@@ -414,6 +414,14 @@ scales inversely with the number of lanes. The lane's accumulate loop and
 its peak-compare loop each close in one cycle; every other datapath is
 registered at multiplier and macro outputs.
 
+The phase figures of the table are derived from the schedule; the testbench
+sees only the ports, so its ``beamscan_cycles`` figure is this table's share
+for the package's ``LANES``, not a measurement. The whole estimate is
+measured at the ports: the workload case, run on a copy of the RTL for each
+lane count (``make lanes``), takes 13,558 cycles at four lanes, 15,139 at
+three and 18,196 at two, against 13,584, 15,168 and 18,228 from the bound's
+formula.
+
 Size
 ----
 
