@@ -614,8 +614,9 @@ The pass-through data register is gated by ``bus_i_valid``, and its valid
 flop by a matching gate enabled by ``bus_i_valid`` or ``bus_o_valid``, so
 that all 257 flops see one gate level.
 
-With ``scan_en`` high every clock gate is open, so each register takes its
-next value at every edge of its clock. The phase, valid and handshake
+With ``scan_en`` high every clock gate is open, so in the RTL, which has no
+chains, each register takes its next value at every edge of its clock. The
+phase, valid and handshake
 registers do not rely on their gates, so an idle estimator stays idle
 (``fft_ready`` high, ``res_valid`` low, STATUS unchanged) and an estimate
 that is running still ends with a result within the schedule's bound. The
@@ -628,3 +629,13 @@ GROUPS write is carried out while such writes are allowed, so enable must be
 set before ``scan_en`` rises, or the configuration written again after it
 falls. The first NDP after ``scan_en`` has fallen, with the estimator idle,
 gives its normal result.
+
+In the routed netlist ``scan_en`` also selects every flop's scan input, so the
+chains shift instead. Chains 0 to 13 are clocked by ``clk``, chain 14 by
+``bus_clk`` and chain 15 by ``rng_clk``. Each flop's inverted output feeds the
+next scan input, so ``scan_in[k]`` appears at ``scan_out[k]`` after as many
+rising edges as the chain has flops, inverted when that number is odd. A shift
+leaves every register undefined, and the tables too, because the SRAM controls
+come from registers. The three resets must then be applied and the
+configuration and tables written again, after which the next NDP gives its
+normal result.

@@ -10,6 +10,14 @@ synth = "build/synth/aod.v"
 def = "$results/$stage.def"
 gds = "$results/6_final.gds"
 
+# POWER
+# The workload's power is averaged over its NDP, from the first bin to the
+# last result taken, and not over the table loading before it, in which the
+# estimator is idle.
+[power]
+from_ns = "ndp_start_ns"
+to_ns = "result_end_ns"
+
 # MODES
 [[mode]]
 name = "func"
