@@ -100,3 +100,22 @@ reason = "the state register is reset to IDLE and loaded only with its six codes
 module = "aod_regs"
 text = ["default: begin"]
 reason = "acc_op is the ring payload's operation, which is loaded only from headers of operations 0 to 3, so codes 4 to 7 never reach the decode; the text also matches the covered default of the write address decode"
+
+# HAND-OFF VIEWS
+# make views-commit copies them from build/flow/views after the final layout;
+# each sign-off run compares them with the ones make views has just rebuilt.
+[[rebuilt]]
+committed = "views/aod.lef"
+built = "build/flow/views/aod.lef"
+
+[[rebuilt]]
+committed = "views/aod_*.lib"
+built = "build/flow/views/aod_*.lib"
+
+[[rebuilt]]
+committed = "views/aod_func.sdc"
+built = "build/flow/views/aod_func.sdc"
+
+[[rebuilt]]
+committed = "views/aod_shift.sdc"
+built = "build/flow/views/aod_shift.sdc"
