@@ -37,7 +37,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth timing equiv equiv-place place layout views bench model early crossings floorplan-check check signoff clean FORCE
+.PHONY: all synth timing equiv equiv-place place layout views reserved-drc bench model early crossings floorplan-check check signoff clean FORCE
 all: synth
 
 # SYNTHESIS
@@ -119,6 +119,11 @@ layout: place
 views: layout
 	$(MAKE) -f flow/flow.mk views
 
+# The router's rule check on the final database with the reserved tracks'
+# obstructions kept, which stands for a minimum-width wire on each of them.
+reserved-drc: layout
+	$(MAKE) -f flow/flow.mk reserved-drc
+
 # SIGN-OFF
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/bench
@@ -146,13 +151,14 @@ floorplan-check: place
 	CHECK_DESIGN=$(PLACED_DEF) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	scripts/test_check_floorplan.sh $(PLACED_DEF)
 
-# From a clean checkout to GDS, then the project's own scripts on the final
+# From a clean checkout to GDS, then the project's own scripts and the
+# router's check of the reserved tracks on the final
 # netlist and layout, then the whole sign-off run, and the drop at the M9 pins
 # with the power that the run wrote. A failing script does not stop the
 # sign-off run, but fails the target.
 FINAL_NETLIST ?= build/flow/results/asap7/$(TOP)/base/6_final.v
 signoff: views
-	$(MAKE) -k checks checks-faults handoff-check model-check abstract-check views-repeat views-faults \
+	$(MAKE) -k checks checks-faults reserved-drc handoff-check model-check abstract-check views-repeat views-faults \
 	  SCAN_NETLIST=$(FINAL_NETLIST) SLVT_NETLIST=$(FINAL_NETLIST); \
 	  status=$$?; $(SIGNOFF) run $(CONFIG) || exit 1; \
 	  $(MAKE) ir-feed ir-feed-faults || status=1; exit $$status
