@@ -341,12 +341,57 @@ Power grid after routing
 ------------------------
 
 The platform copy gives M8 and M9 their resistance, so the drop analysis of
-the stock final report runs. With its own feed it reports a worst drop of
-38.3 mV on VDD and 44.7 mV on VSS at 0.63 V (6.1% and 7.1%), far above the
-5.9 mV of the estimate at placement. The sign-off run, which feeds each
-rail over its 20 pin shapes on M9, reads 2.09% (14.6 mV) on the same kind of
-database (run r07). The flow's figure has not been reconciled with it, and
-the chip's real bump positions are not known yet.
+the flow's final report runs. Since run r08 it feeds each rail over its 20
+M9 pin shapes, as sign-off does (squares as wide as the strap, end to end
+along each shape, ``flow/final_report.tcl``). Earlier it took the stock
+feed, and read 38.3 mV and 44.7 mV at r07. The figures below are all from
+the layout of run r08:
+
+.. list-table::
+   :header-rows: 1
+
+   * - analysis
+     - power
+     - worst drop VDD, VSS
+   * - flow's final report, SS (0.63 V), default activity
+     - 160 mW, about 120 mW of it logic
+     - 40.0 mV (6.35%), 38.4 mV (6.10%)
+   * - own script (``make ir-feed``), SS, the timer's default activity
+     - 158.1 mW, 41.1 mW of it SRAMs
+     - 31.8 mV (5.04%), 31.0 mV (4.92%)
+   * - sign-off ``ir``, TT (0.70 V), the workload's NDP
+     - 93.2 mW, 84.0 mW of it SRAMs, 9.2 mW logic and clock
+     - 5.09 mV (0.73%), 5.41 mV (0.77%)
+   * - own script (``make ir-feed``), TT, sign-off's power of each instance
+     - 93.2 mW
+     - 5.06 mV (0.72%), 5.36 mV (0.77%)
+
+With the same feed and the same power the own script and sign-off agree
+within 0.05 mV, so the feed and the grid's resistances are not the cause.
+With the default activity the own script reads 20% less than the flow's
+report; the two tools spread the default power over the instances
+differently, which was not followed further. The difference between the
+flow and sign-off is the power and where it is drawn:
+
+- The timer's default activity lets every net toggle at 10% of the clock
+  rate at the slow corner and takes no account of the clock gates. It gives
+  the logic about 130 mW, drawn from the M1 and M2 rails between the M5
+  straps. The workload, simulated on the final netlist and averaged from the
+  NDP's first bin to its last result, gives the logic and the tree 9.2 mW:
+  most registers are behind their unit's clock gate and hold their value
+  for most of the estimate.
+- The SRAMs draw 84.0 mW in the sign-off figure (3 and 5 mW each at full
+  activity, added to their Liberty power), through their M4 pins right
+  under the M5 straps. They set the worst point in sign-off (the store
+  macros at x 57.1 um), where the rails are short.
+- Per milliwatt of logic power the grid drops about 0.2 to 0.3 mV (31.8 mV
+  for some 117 mW of logic in the own script, 40.0 mV for some 120 mW in the
+  flow's). The 21 mV budget would be used up by about 70 mW of logic, seven
+  times the workload's average. The beamscan phase alone, when the four
+  lanes run, is not separated from that average.
+
+The grid is therefore left as it is. The integration notes state the feed
+that the figure rests on.
 
 Hand-off views
 --------------
@@ -431,10 +476,10 @@ first stage.
 Results after routing
 ---------------------
 
-The layout flow runs from the netlist to the GDS in about 2.5 minutes on 8
-threads (``make -f flow/flow.mk place layout``), and the views take 40 s
-more. Slacks are from the final report, with extracted parasitics read for
-each corner.
+The layout flow runs from the netlist to the GDS in about 2 minutes on 4
+threads (``make layout``, run r08), and the views take 5 minutes more, most
+of it the hand-off SDCs. Slacks are from the final report, with extracted
+parasitics read for each corner.
 
 .. list-table::
    :header-rows: 1
@@ -442,21 +487,27 @@ each corner.
    * - figure
      - value
    * - worst setup slack, SS
-     - +16.6 ps
+     - +30.0 ps
    * - total negative slack, SS
      - 0
    * - worst hold slack, SS and FF
-     - +16.1 ps and +3.1 ps
+     - +20.8 ps and -11.2 ps (see below)
    * - global route overflow
      - 0
    * - router violations
      - 0
    * - cells (no taps or fill), area
-     - 52,166, 8,019.1 um2
-   * - signal wire, M2 to M7
-     - 443,500 um
+     - 51,613, 7,956.1 um2
    * - trunk nets, wire on M6 and M7
-     - 264 nets, 7,640 um (287 um below M6)
+     - 291 nets, 7,158.2 um
+
+The flow times the scan inputs with 25 ps of extra hold margin (an early
+input delay of -25 ps, only while ``TEST_INPUTS_FREE`` is set), so that hold
+repair leaves room on them. Its two worst FF hold paths run from
+``scan_in[1]`` to ``u_sep.rd[1][32]`` and from ``scan_in[10]`` to
+``u_sep.rd[0][3]`` (-11.2 and -9.3 ps against that margin, so about +14
+and +16 ps without it). They are not among sign-off's worst hold paths,
+which in both modes is a functional path of +12.1 ps at FF (run r08).
 
 Clock arrival at the registers, midway between early and late, derates
 included:
@@ -470,17 +521,17 @@ included:
      - spread about the mean at SS (ps)
    * - ``clk``
      - 8,773
-     - 231.9, 135.2
-     - -13.5 to +26.2
+     - 236.9, 142.1
+     - -10.7 to +19.8
    * - ``bus_clk``
      - 259
-     - 163.4, 96.9
-     - -1.4 to +1.0
+     - 164.6, 96.7
+     - -2.5 to +0.7
    * - ``rng_clk``
-     - 285
-     - 146.8, 89.8
-     - -2.1 to +4.7
+     - 301
+     - 146.9, 89.3
+     - -3.3 to +6.0
 
-The 257 pass-through registers lie within 2 ps of their mean at both
-corners. The SRAM clock pins arrive between -25.3 and +19.6 ps of the
-``clk`` mean at SS, and between -10.3 and +16.8 ps at FF.
+The 257 pass-through registers lie within 2.5 ps of their mean at both
+corners. The SRAM clock pins arrive between -24.0 and +3.8 ps of the
+``clk`` mean at SS, and between -14.4 and +0.6 ps at FF.

@@ -3,38 +3,234 @@ Suncheon-AOD integration notes
 
 These notes are for the chip team that places ``aod`` in the 802.11az
 client. The ports, registers and ring protocol are in the interface
-specification; the outline and pins are in the floorplan document.
+specification; how the outline, grid and tree were derived is in the
+floorplan document. Figures name the run that made them; the run records
+are in ``runs/``.
+
+Hand-off views
+--------------
+
+The views are generated from the final layout by ``make views`` (flow
+targets under ``flow/``) into ``build/flow/views/``. The abstract, the three
+timing models and the two SDCs are also committed in ``views/``, each with a
+first line that names its generator, and every sign-off run rebuilds them
+and compares them with the committed ones (rebuilt check). The routed
+database, GDS, netlist and parasitics are build results and are not
+committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - how to read it
+   * - ``aod.lef``
+     - Abstract of 216.000 x 155.520 um. M1 to M5, M8 and M9 are blocked over
+       the whole die apart from the pins; M6 and M7 carry the block's own
+       shapes exactly, so the reserved tracks between them stay open. The
+       supply pins are the M9 straps.
+   * - ``aod_ss.lib``, ``aod_tt.lib``, ``aod_ff.lib``
+     - Timing models at SS, TT and FF, each written in a session of its own
+       with only that corner's cells loaded, from the functional constraints
+       without ``set_driving_cell``. They hold setup and hold of each input,
+       clock-to-output of each output and the clock pins' insertion delay.
+       The port budgets are not in them: they are in the SDCs.
+   * - ``aod_func.sdc``, ``aod_shift.sdc``
+     - The block's constraints for the functional and the scan shift mode,
+       written from the final layout. Each port budget is resolved to a
+       number against the named clock, counted from the clock pin of the
+       register nearest the clock's mean arrival, so the files read in a
+       plain STA session without any file of the project. The header gives
+       the mean arrivals.
+   * - ``aod.v``, ``aod_ss.spef`` (build only)
+     - Final netlist without taps and fill, and its parasitics. The GDS is
+       ``build/flow/results/asap7/aod/base/6_final.gds``.
+
+Checks of the views (``make handoff-check model-check abstract-check
+views-repeat``, each with a fault test, run at r08 and in ``make
+signoff``):
+
+- The hand-off SDCs give the same port slacks as ``constraints/`` at SS and
+  FF, in both modes.
+- Each model times the ports as the flat routed block with its parasitics
+  does, in the same conditions: input setup and hold, clock-to-output and
+  the clock pins' latency. A model may be up to 5% of the clock's insertion
+  delay pessimistic and 1% optimistic, plus 0.5 ps for the tables'
+  interpolation. The bounds are uneven on purpose: a pessimistic model costs
+  the chip margin, an optimistic one hides a miss. At SS the insertion delay
+  of ``clk`` is about 237 ps, so an arc may read up to 12 ps worse and
+  2.9 ps better than flat timing. A model written with the driving cell left
+  in (about 25 ps on every arc) fails the check.
+- The abstract has the DEF's pins, size and blockages, and no shape on a
+  reserved track.
+- A second build from the same layout gives identical files.
 
 Placement in the chip
 ---------------------
 
-- The block is a rectangle of 1.4:1, long side east-west. The FFT stream and
-  the soft-bit bus enter on the west edge, the bus leaves on the east edge,
-  the result port, clocks and resets are on the north edge, and the ring
-  and test ports on the south edge.
-- Signals use M1 to M7. M8 and M9 carry the block's power mesh only, with
-  its pins on M9.
-- Every fourth M6 and M7 track is kept free across the whole block for the
-  chip's own nets between the radio controller and the MAC. Counting the
-  platform's M6 and M7 tracks from zero, from the first track of each
-  layer's grid, track 3 of every 4 is reserved (3, 7, 11 and so on).
-- The block's M6 and M7 straps are 0.16 um wide and keep only the minimum
-  spacing of 0.032 um to the reserved tracks beside them. The LEF asks
-  0.072 um next to a wire that wide, so a chip wire on a reserved track
-  beside a strap breaks that rule. This is open; straps of one track width
-  would remove it.
+The block is a rectangle of 1.4:1, long side east-west, with pins on all
+four edges. Each range stops 2.16 um short of the macros beside it.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
 
-- ``clk`` (1.12 GHz), ``bus_clk`` (1.0 GHz) and ``rng_clk`` (100 MHz) are
-  asynchronous to each other. Only ``rng_clk`` and ``clk`` meet inside the
-  block, through its own handshake; the chip needs no constraint between
-  them other than the block's SDC.
-- Each reset is asynchronous, active low and held at least 40 ns. They can
-  be released in any order. After ``rst_n`` the estimator is disabled until
-  firmware sets CTRL.enable, so the tables and configuration must be loaded
-  again only if the SRAMs lost power.
+   * - edge, layer
+     - ports
+     - range
+   * - west, M4
+     - ``bus_i_*``
+     - corridor band
+   * - west, M4
+     - ``fft_*``
+     - y 67.20 to 104.88 um
+   * - east, M4
+     - ``bus_o_*``
+     - corridor band, facing ``bus_i_*``
+   * - north, M5
+     - ``res_*``, ``clk``, ``bus_clk``, ``rng_clk``, ``rst_n``,
+       ``bus_rst_n``, ``rng_rst_n``
+     - x 94.96 to 160.744 um
+   * - south, M5
+     - ``rng_i_*``, ``rng_o_*``, ``scan_*``, ``test_mode``
+     - x 171.066 to 207.144 um
+   * - top, M9
+     - ``VDD``, ``VSS``
+     - 20 straps each, 1.6 um wide, y 2.151 to 153.369 um
+
+Signals use M1 to M7. M8 and M9 carry the block's power mesh only.
+
+Reserved tracks
+---------------
+
+Every fourth M6 and M7 track is kept free across the whole block for the
+chip's own nets between the radio controller and the MAC. Counting the
+platform's tracks from zero, track 3 of every 4 is reserved on both layers:
+on M6 (horizontal) the reserved centre lines lie at y = 0.208 + 0.256k um,
+on M7 (vertical) at x = 0.208 + 0.256k um, from the die's lower-left corner
+(607 tracks on M6, 843 on M7).
+
+- A chip wire of minimum width (0.032 um) on a reserved track keeps the
+  LEF's spacing to every shape of the block. The block's M6 and M7 straps
+  are single tracks of 0.032 um on the first and third free track of a
+  group, so the nearest shape is 0.032 um from the chip wire's edge, which
+  is what the LEF asks beside a wire of that width. The layout rule check
+  holds every shape to this clearance (``make layout-rules``), and the
+  router's own rule check on the final database with a wire standing on
+  every reserved track found no marker (run r08).
+- Use the tracks at minimum width and on their centre lines. A wider chip
+  wire needs the LEF's wider spacing, which the block does not leave.
+- Vias down from M6 or M7 into the block are not allowed: M5 and below are
+  blocked in the abstract.
+
+Supply
+------
+
+Each rail is fed over all of its 20 M9 straps, each along its whole length,
+as the sign-off analysis assumes: the chip's grid or bumps must connect
+every strap. The block's static drop target is 3% of 0.70 V (21 mV) per
+rail, from the M9 straps to the cells, and the chip's own drop down to the
+straps adds to it. The block reads 0.72% on VDD and 0.77% on VSS at run r08
+(5.1 mV and 5.4 mV), with its power averaged over the workload's NDP, from
+the first bin to the last result taken, and 3 mW for each 256x64 SRAM and
+5 mW for each 256x128 SRAM at full activity. The block's share of the
+chip's drop budget is therefore about a quarter of the 3%.
+
+The flow's own analysis, with the same feed and the timer's default
+activity at SS (10% of the nets toggling every cycle, about 160 mW, most of
+it logic), reads 6.35% and 6.10% at r08. That is not operating power, since
+most registers are clock-gated; the floorplan document gives the
+comparison.
+
+Clocks
+------
+
+``clk`` (1.12 GHz), ``bus_clk`` (1.0 GHz) and ``rng_clk`` (100 MHz) are
+asynchronous to each other. Only ``rng_clk`` and ``clk`` meet inside the
+block, through its own handshake; the chip needs no constraint between them
+other than the block's SDC.
+
+Mean clock arrival at the registers, from the clock pin, at run r08 (the
+hand-off SDCs' headers and ``build/flow/reports/.../6_clocks.rpt``). Balance
+the chip's tree to these, since the port budgets count from them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - registers
+     - SS (ps)
+     - FF (ps)
+     - spread about the mean at SS (ps)
+   * - ``clk``
+     - 8,773
+     - 236.8
+     - 142.1
+     - -10.7 to +19.8
+   * - ``bus_clk``
+     - 259
+     - 164.6
+     - 96.7
+     - -2.5 to +0.7
+   * - ``rng_clk``
+     - 301
+     - 146.9
+     - 89.3
+     - -3.3 to +6.0
+
+The SRAM clock pins arrive 24.0 ps before to 3.8 ps after the ``clk`` mean at
+SS. The 257 pass-through registers lie within 2.5 ps of their mean.
+
+Port budgets
+------------
+
+Budgets are the share of the period outside the block, counted from the
+clock's mean arrival inside it, with a BUFx4 driver and 5 fF on each port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ports
+     - clock
+     - input and output delay outside the block
+   * - functional
+     - ``fft_*``
+     - ``clk``
+     - 400 ps
+   * - functional
+     - ``res_*``
+     - ``clk``
+     - 360 ps
+   * - functional
+     - ``bus_i_*``, ``bus_o_*``
+     - ``bus_clk``
+     - 500 ps of the 1,000 ps period on each side
+   * - functional
+     - ``rng_i_*``, ``rng_o_*``
+     - ``rng_clk``
+     - 5.0 ns
+   * - scan shift
+     - ``scan_*``
+     - each chain's clock, 100 MHz
+     - 5.0 ns
+
+The pass-through bus crosses the block with exactly one register stage on
+``bus_clk``. Its data register holds its value while ``bus_i_valid`` is low
+and through ``bus_rst_n``.
+
+Resets
+------
+
+- ``rst_n``, ``bus_rst_n`` and ``rng_rst_n`` are asynchronous, active low,
+  and each is held low at least 40 ns. Each is released inside the block
+  through a two-flop synchronizer of its own clock, so the clock must run
+  for two cycles after release before the domain works.
+- They may be applied and released in any order, alone or together, also in
+  mid-traffic; the outcome for each case is in the specification (reset
+  tests ``reset_core``, ``reset_ring``, ``reset_bus`` and ``reset_all``).
+- After ``rst_n`` the estimator is disabled until firmware sets
+  CTRL.enable; the tables and configuration must be loaded again only if
+  the SRAMs lost power or the chains were shifted.
+- With ``test_mode`` high the reset pins drive the registers directly.
 
 Firmware bring-up
 -----------------
@@ -48,34 +244,45 @@ Firmware bring-up
 4. To change tables or configuration, clear CTRL.enable and wait until
    STATUS shows neither reception, estimation nor a waiting result.
 
-Pass-through bus
-----------------
-
-The soft-bit bus between the demapper and the LDPC decoder crosses the block
-with exactly one register stage on ``bus_clk``. Each half of the crossing
-has 500 ps of the 1000 ps period outside the block, at the pins, against
-the mean clock arrival of the 257 flops. The data register holds its value
-when ``bus_i_valid`` is low and through ``bus_rst_n``.
-
-Test
+Scan
 ----
 
 In scan shift all three clocks run at 100 MHz, ``test_mode`` is 1 and
-``scan_en`` selects shift. The 16 chains are confined to one clock domain
-each: chains 0 to 13 on ``clk``, chain 14 on ``bus_clk`` and chain 15 on
-``rng_clk``. ``test_mode`` passes the reset pins straight to the registers.
+``scan_en`` selects shift. The 16 chains each stay in one clock domain:
 
-Power
------
+.. list-table::
+   :header-rows: 1
 
-The block's static IR drop target is 3% per rail, and the chip's share of
-the drop above the block's pins adds to it. With each rail fed over its 20
-pin shapes on M9 the block reads 2.09% (14.6 mV, run r07). The drop analysis assumes
-3 mW for each 256x64 SRAM and 5 mW for each 256x128 SRAM at full activity.
+   * - chains
+     - clock
+     - flops each
+   * - 0 to 8
+     - ``clk``
+     - 627
+   * - 9 to 13
+     - ``clk``
+     - 626
+   * - 14
+     - ``bus_clk``
+     - 259
+   * - 15
+     - ``rng_clk``
+     - 301
 
-Hand-off views
---------------
+The scan flops have only an inverting output, and each feeds the next scan
+input, so a chain of odd length gives its input back inverted. Chain lengths
+are from the flow's chain report at run r08; a chain that ends on a
+synchronizer's first stage is avoided. A shift leaves every register and
+the SRAM contents undefined, so the resets must follow and the tables be
+written again. The tester holds the functional inputs during shift.
 
-``make`` builds the GDS, the LEF abstract, Liberty views at SS, TT and FF,
-the final netlist, SPEF and the SDCs of both modes under ``build/``. The
-block is not signed off yet: see the README for what is open.
+Weak points
+-----------
+
+- The SRAM timing views are typical only. Sign-off derates their cells by
+  10% each way, so slack on SRAM paths is an estimate.
+- Hold margin at FF is thin: +12.1 ps in both modes at run r08, most of the
+  hold buffers on scan Q-to-SI hops. Flat timing with the chip's tree may
+  read a few picoseconds worse than the block alone.
+- The drop figure rests on every M9 strap being fed; the chip's bump
+  positions are not known to the block.

@@ -109,11 +109,30 @@ fill and macros.
      - 0
      - 52,112
      - 7,991.7
+   * - r08 closure: single-track straps, M9 feed (sign-off, SIGNOFF PASS)
+     - routed, GDS, views
+     - 0 (+38.4)
+     - 0
+     - +12.1 (FF, both modes)
+     - 0
+     - 0
+     - 51,613
+     - 7,956.1
+   * - r09 release 1.0 (sign-off with ``--release``, same database as r08)
+     - routed, GDS, views
+     - 0 (+38.4)
+     - 0
+     - +12.1 (FF, both modes)
+     - 0
+     - 0
+     - 51,613
+     - 7,956.1
 
 Records: ``r01_trial_three_lanes.rst``, ``r02_four_lanes_scan.rst``,
 ``r03_routing.rst``, ``r04_first_signoff.rst``, ``r05_signoff_pass.rst``,
-``r06_clock_trunks.rst``, ``r07_frozen_rtl.rst`` and, for the testbench,
+``r06_clock_trunks.rst``, ``r07_frozen_rtl.rst``, ``r08_closure.rst``,
+``r09_release.rst`` and, for the testbench,
 ``b01_mutants.rst``. From r03 on the slacks come from extracted parasitics:
 the flow's final report, or the sign-off run where the row says so.
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run.
-``aod_routed.png`` is the routed layout of r07.
+``aod_routed.png`` is the routed layout of r08, which r09 released.

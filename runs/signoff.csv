@@ -2,17 +2,19 @@ name,figure,value
 aod,bench_beamscan_cycles,4608
 aod,bench_estimate_cycles,13558
 aod,bench_lanes,4
-aod,cell_area_um2,7991.71
+aod,bench_ndp_start_ns,139141
+aod,bench_result_end_ns,154732
+aod,cell_area_um2,7956.15
 aod,core_area_um2,32006
 aod,die_area_um2,33592.3
 aod,estimate_cycles_at_3_lanes,15094
 aod,excepted_endpoints,21673
 aod,exceptions,27
-aod,hold_slack_ns,0.012325
+aod,hold_slack_ns,0.012078
 aod,max_delays_ns,11.8929
 aod,period_ns,0.892857
-aod,power_mw,87.2678
-aod,setup_slack_ns,0.042471
+aod,power_mw,93.2162
+aod,setup_slack_ns,0.038435
 aod,synth_cells,39164
 aod,timed_endpoints,49968
-aod,wire_length_um,440419
+aod,wire_length_um,440622
