@@ -122,6 +122,63 @@ Found in verification
      - Both slots answer from one snapshot taken at the outcome slot; the interface specification says so.
      - ``test=ring`` (32 reads polled back to back at a 2 ns ring clock; the RTL before the fix fails it)
 
+Closure review
+--------------
+
+A reading of the routed block at run r07 (documents, scripts, run records and
+the layout picture) found the cases C-1 to C-3, and one of the hand-off
+views and tests found H-1 to H-5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - C-1
+     - high
+     - A chip wire of minimum width on a reserved M6 or M7 track beside a 0.16 um strap sits 0.032 um from it, where the LEF asks 0.072 um. The router's check with the obstructions kept read 196 markers, so those tracks were not free.
+     - Straps of single 0.032 um tracks, two a strap on the first and third free track of a group, at half the pitch (floorplan document, power grid). The layout rule check holds every shape to half a minimum width plus the LEF's spacing from each reserved track.
+     - ``make layout-rules`` (fails on the r07 layout with 5,844 shapes, passes at r08), its fault test (a planted 0.16 um strap), ``make -f flow/flow.mk reserved-drc`` (0 markers at r08); run r08
+   * - C-2
+     - medium
+     - The flow's drop analysis read 6.1% and 7.1% where sign-off read 1.09% and 2.09%.
+     - The flow's analysis feeds each rail at its M9 pin shapes, as sign-off does, and still reads 6.35% and 6.10% at r08. The difference is the power: the timer's default activity at the slow corner (160 mW, about 120 mW of it logic, clock gates ignored) against the workload's NDP (93.2 mW, 84.0 mW of it SRAMs). With sign-off's power of each instance and the same feed the own analysis reads 5.06 and 5.36 mV against sign-off's 5.09 and 5.41 mV (0.73% and 0.77%). Sign-off now averages the power over the NDP alone, not over the table loading before it.
+     - ``make ir-feed`` and its fault test; sign-off ``ir``; run r08
+   * - C-3
+     - low
+     - Three macro pairs stood back to back with obstructions meeting at zero spacing, and the router warned of it.
+     - The macro LEF allows no abutment, so the backs keep 0.216 um, three times the widest M1 to M4 spacing.
+     - Router log of run r08 (no warning), ``make floorplan-check``
+   * - H-1
+     - medium
+     - The hand-off SDCs sourced a Tcl file of the sign-off tool's installation for the port budgets, which the chip team does not have.
+     - The hand-off SDCs are written from the final layout with each clock's reference register named.
+     - ``make handoff-check`` (port slacks equal to those of ``constraints/`` at SS and FF) and its fault test
+   * - H-2
+     - medium
+     - The timing models and the abstract were not compared with the layout.
+     - An own check times the ports from each model and from the flat routed block, and holds the abstract's pins, size and reserved tracks to the DEF. The views are committed and listed for sign-off's rebuilt check.
+     - ``make model-check abstract-check views-repeat`` and their fault tests; sign-off ``rebuilt``
+   * - H-3
+     - medium
+     - ``rng_rst_n`` was applied at one offset of a crossing access only, and the three resets together only at start-up.
+     - The bench sweeps ``rng_rst_n`` alone and all three resets together over ring cycles -2 to 8 of an access, and resets all three in mid-traffic.
+     - ``test=reset_ring``, ``test=reset_all``
+   * - H-4
+     - low
+     - Two mutants survived: one in ``aod_bsc`` visible only with ``scan_en`` high, one in ``aod_ref`` called equivalent by reasoning.
+     - ``test=scan_capture`` raises ``scan_en`` with the estimator idle and while an estimate runs, and checks that the gated registers capture as specified; on the routed netlist it shifts every chain instead. It does not catch the ``aod_bsc`` mutant, which changes the neighbour phase only when ``start`` arrives outside IDLE, and the sequencer never gives that. The ``aod_ref`` mutant was given to the equivalence checker on the whole design (``make mutant-proof``), which ended without a verdict twice: after 10 minutes as committed, and after 39 minutes with the three resets named (INCONCLUSIVE, exit 2; excerpt in ``tools/``); at the unit alone the two differ, since they agree only in the context of the sequencer. Both stay listed misses.
+     - ``test=scan_capture``, ``make mutant-proof`` (not passing), ``make mutant-proof-faults``
+   * - H-5
+     - low
+     - The three-lane estimate time was derived from the specification's share, not measured.
+     - The workload runs on a copy of the RTL at four, three and two lanes: 13,558, 15,139 and 18,196 cycles, against the bound's 13,584, 15,168 and 18,228.
+     - ``make lanes`` and ``make lanes-faults``
+
 Checks of the first review that found no fault: the schedule (about 15,140 cycles at three
 lanes, 18,200 at two and 13,600 at four, against 20,000), the three memory
 word layouts, the 16-bit store width for an eight-symbol sum, the two-cycle
