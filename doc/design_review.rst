@@ -171,7 +171,7 @@ views and tests found H-1 to H-5.
    * - H-4
      - low
      - Two mutants survived: one in ``aod_bsc`` visible only with ``scan_en`` high, one in ``aod_ref`` called equivalent by reasoning.
-     - ``test=scan_capture`` raises ``scan_en`` with the estimator idle and while an estimate runs, and checks that the gated registers capture as specified; on the routed netlist it shifts every chain instead. It does not catch the ``aod_bsc`` mutant, which changes the neighbour phase only when ``start`` arrives outside IDLE, and the sequencer never gives that. The ``aod_ref`` mutant was given to the equivalence checker on the whole design (``make mutant-proof``), which ended without a verdict twice: after 10 minutes as committed, and after 39 minutes with the three resets named (INCONCLUSIVE, exit 2; excerpt in ``tools/``); at the unit alone the two differ, since they agree only in the context of the sequencer. Both stay listed misses.
+     - ``test=scan_capture`` raises ``scan_en`` with the estimator idle and while an estimate runs, and checks that the gated registers capture as specified; on the routed netlist it shifts every chain instead. It does not catch the ``aod_bsc`` mutant, which changes the neighbour phase only when ``start`` arrives outside IDLE, and the sequencer never gives that. The ``aod_ref`` mutant was given to the equivalence checker on the whole design (``make mutant-proof``), which ended without a verdict twice: after 10 minutes as committed, and after 39 minutes with the three resets named (INCONCLUSIVE, exit 2; excerpt in ``tools/``); at the unit alone the two differ, since they agree only in the context of the sequencer. Its fault test, a mutant that does change the result, also ends INCONCLUSIVE rather than NOT-EQUIVALENT, so on this design the checker decides changes of this kind neither way. Both stay listed misses.
      - ``test=scan_capture``, ``make mutant-proof`` (not passing), ``make mutant-proof-faults``
    * - H-5
      - low
