@@ -219,9 +219,10 @@ Result port
 ``res_valid`` rises at the end of an estimate and stays high, with all
 ``res_*`` outputs stable, until a cycle in which ``res_ready`` is high.
 ``res_ready`` is ignored while ``res_valid`` is low. The estimator takes no
-new NDP until the result has been taken. A start bin accepted in the same
-cycle as the result is taken is discarded and counted toward the next
-result.
+new NDP until the result has been taken. From release 1.1, a start bin
+accepted in the same cycle as the result is taken begins a new NDP, as it
+would one cycle later. In release 1.0 that start bin was discarded and
+counted toward the next result.
 
 Pass-through bus
 ----------------
@@ -424,8 +425,10 @@ Where requests meet
   registers as they were before the cycle. With enable set, every table and
   configuration write is refused, so an NDP never sees a change of its
   configuration or tables.
-- Result taken and start bin in the same cycle: the estimator is still busy,
-  so the NDP is discarded and counted toward the next result.
+- Result taken and start bin in the same cycle: from release 1.1 the take
+  frees the estimator for that start bin, so a new NDP begins. In release
+  1.0 the estimator was still busy, so the NDP was discarded and counted
+  toward the next result.
 - STATUS read and a drop in the same cycle: the read returns the value from
   before the cycle.
 - Ring frames while an access is pending: answered busy; polls are answered.

@@ -147,8 +147,12 @@ begins a new NDP, even when it arrives in the middle of another.
 The estimator is busy from the last bin of an NDP until its result has been
 taken (``res_valid`` and ``res_ready`` high together). During that time
 ``fft_ready`` does not stall for the estimator: bins are taken and
-discarded. After ``rst_n``, separation discards bins up to the first start
-bin. The enable bit is read at the start bin only.
+discarded. From release 1.1, separation sees the estimator as busy only
+while it is busy and its result is not being taken, so a start bin accepted
+in the take cycle begins a new NDP. In release 1.0, separation also saw the
+take cycle as busy. The drop count, STATUS and the refusal of writes keep
+the busy time defined above. After ``rst_n``, separation discards bins up to
+the first start bin. The enable bit is read at the start bin only.
 
 Each counted drop increments the drop count reported in ``res_flags`` and
 the total in the STATUS register (saturating at 255, cleared only by

@@ -362,16 +362,53 @@ def estimate(config, cal, stv, store, drops=0):
 
 # SEQUENCE CHECK
 
-def run(config, cal, stv, bins, enable=True):
-    """Results of a bin stream, with the estimator idle at every start bin."""
+# Release 1.0 discards an NDP whose start bin comes in the cycle in which the result is taken.
+# From release 1.1 on, that start bin begins the NDP.
+RELEASES = ("1.0", "1.1")
+RELEASE = "1.1"
+
+
+class Take(NamedTuple):
+    """Result offered before bin `bin`, which is accepted `cycle` clk cycles after the take (-1, 0 or 1)."""
+    bin: int
+    cycle: int = 0
+
+
+def run(config, cal, stv, bins, enable=True, takes=(), release=RELEASE):
+    """Results of a bin stream.
+
+    takes[k] places the take of result k. Without one, the result is taken before the next bin.
+    """
+    if release not in RELEASES:
+        raise ValueError(f"release {release}")
     expected = [(n, tone(g)) for n, g in config.sequence()]
     start = expected[0]
     results = []
     drops = 0
     receiving = False
     accepted = []
+    waiting = None                             # bins and last index of an NDP not yet offered
     for index, item in enumerate(bins):
         key = (item.sym, item.tone)
+
+        # ESTIMATOR BUSY
+        # A drop before the result is offered counts toward that result, a later one toward the next.
+        if waiting is not None:
+            take = takes[len(results)]
+            if take.cycle not in (-1, 0, 1) or take.bin < index:
+                raise ValueError(f"take {take} of result {len(results)} does not follow its NDP")
+            busy = True
+            if index == take.bin:
+                results.append(estimate(config, cal, stv, separate(config, waiting[0]), drops))
+                results[-1].last_bin = waiting[1]
+                drops = 0
+                waiting = None
+                busy = take.cycle < 0 or take.cycle == 0 and release == "1.0"
+            if busy:
+                if key == start and enable:
+                    drops = min(drops + 1, 127)
+                continue
+
         if key == start:
             if not enable:
                 receiving = False
@@ -390,11 +427,17 @@ def run(config, cal, stv, bins, enable=True):
             continue
 
         if len(accepted) == len(expected):
+            receiving = False
+            if len(results) < len(takes):
+                waiting = (accepted, index)
+                continue
             result = estimate(config, cal, stv, separate(config, accepted), drops)
             result.last_bin = index
             results.append(result)
             drops = 0
-            receiving = False
+    if waiting is not None:
+        results.append(estimate(config, cal, stv, separate(config, waiting[0]), drops))
+        results[-1].last_bin = waiting[1]
     return results
 
 
@@ -421,6 +464,14 @@ def load_case(case_dir, tables_dir=None):
     return config, read_hex(tables_dir / "cal.hex"), read_hex(tables_dir / "stv.hex"), bins, expect
 
 
+def read_takes(case_dir):
+    """takes.hex of a case, one word per take: bits 19:16 the cycle plus one, bits 15:0 the bin."""
+    path = Path(case_dir) / "takes.hex"
+    if not path.exists():
+        return []
+    return [Take(word & 0xFFFF, (word >> 16) - 1) for word in read_hex(path)]
+
+
 def print_trace(result):
     trace = result.trace
     power = trace["power"]
@@ -438,10 +489,15 @@ def main(argv=None):
     parser.add_argument("case", help="directory holding config.hex and bins.hex")
     parser.add_argument("--tables", help="directory holding cal.hex and stv.hex (default: ../tables)")
     parser.add_argument("--trace", action="store_true", help="print intermediate values")
+    parser.add_argument("--release", choices=RELEASES, default=RELEASE, help=f"rules of this release (default: {RELEASE})")
     args = parser.parse_args(argv)
 
     config, cal, stv, bins, expect = load_case(args.case, args.tables)
-    results = run(config, cal, stv, bins)
+    try:
+        results = run(config, cal, stv, bins, takes=read_takes(args.case), release=args.release)
+    except ValueError as error:
+        print(f"{args.case}: {error}")
+        return 1
     print(f"A={config.antennas} S={config.symbols} G={config.groups} ORDER={config.order}, "
           f"{len(bins)} bins, {len(results)} results")
     failed = len(results) != len(expect)

@@ -21,15 +21,16 @@ def table_files(tables, folder=""):
 
 
 class Case:
-    def __init__(self, name, config, ndps, tables=None):
+    def __init__(self, name, config, ndps, tables=None, takes=()):
         self.name = name
         self.config = config
         self.bins = [item for ndp in ndps for item in ndp]
         self.tables = tables                   # own tables, written beside the case
+        self.takes = list(takes)               # results taken next to a bin, written as takes.hex
         self.results = []
 
     def solve(self, tables):
-        self.results = model.run(self.config, *(self.tables or tables), self.bins)
+        self.results = model.run(self.config, *(self.tables or tables), self.bins, takes=self.takes)
         marks = {result.last_bin for result in self.results}
         self.bins = [item._replace(wait=int(index in marks)) for index, item in enumerate(self.bins)]
         return self
@@ -41,6 +42,8 @@ class Case:
             "bins.hex": "".join(f"{item.word:016x}\n" for item in self.bins),
             "expect.hex": "".join(f"{result.word:016x}\n" for result in self.results),
         }
+        if self.takes:
+            files["takes.hex"] = "".join(f"{(take.cycle + 1) << 16 | take.bin:05x}\n" for take in self.takes)
         if self.tables:
             files.update(table_files(self.tables))
         return files
@@ -207,11 +210,49 @@ def loud(tables):
     return case
 
 
+# TAKES
+# The bin next to each take is a start bin. Accepted one cycle before the take, it is dropped
+# and counted toward the next result. In the take cycle or one cycle after it, it begins an NDP.
+
+def take_cases(tables):
+    start = (0, model.tone(0))
+    cases = []
+
+    config = model.Config(8, 8, 16, 0)
+    rays = [(35.0, 10.0), (120.0, 45.0), (200.0, 25.0), (260.0, 60.0), (310.0, 5.0)]
+    ndps = [ndp(config, [Ray(az, el, 1.0, 20e-9)] + echoes(600 + number, count=1), 610 + number)
+            for number, (az, el) in enumerate(rays)]
+    size = len(ndps[0])
+    takes = [model.Take(size, 0), model.Take(2 * size, -1), model.Take(4 * size, 1)]
+    cases.append(Case("takesym", config, ndps, takes=takes).solve(tables))
+
+    config = model.Config(8, 8, 16, 1)
+    ndps = [ndp(config, [Ray(az, 30.0, 1.0, 20e-9)] + echoes(620 + number, count=1), 630 + number)
+            for number, az in enumerate([80.0, 240.0])]
+    cases.append(Case("taketone", config, ndps, takes=[model.Take(len(ndps[0]), 0)]).solve(tables))
+
+    config = model.Config(1, 1, 1, 1)
+    ndps = [ndp(config, [Ray(az, 20.0, 1.0, 10e-9)], 640 + number)
+            for number, az in enumerate([50.0, 140.0, 230.0, 275.0, 330.0])]
+    takes = [model.Take(1, 0), model.Take(2, 0), model.Take(3, -1)]
+    cases.append(Case("takeonebin", config, ndps, takes=takes).solve(tables))
+
+    for case in cases:
+        for take in case.takes:
+            item = case.bins[take.bin]
+            require((item.sym, item.tone) == start, case, f"bin {take.bin} at a take must be a start bin")
+        drops = [result.flags >> 1 for result in case.results]
+        require(drops.count(1) == sum(take.cycle < 0 for take in case.takes) and max(drops) <= 1, case,
+                "one drop for each start bin before a take expected")
+        require(len(case.results) == len(case.takes) + 1, case, "one result for each take and one after")
+    return cases
+
+
 def build():
     tables = (scenario.calibration_table(), scenario.steering_table())
     cases = [workload(tables), *antennas(tables), tonemajor(tables), errors(tables), zero(tables),
              edges(tables), pair6db(tables), onebin(tables), onesym(tables), fullscale(tables),
-             smallcal(tables), loud(tables)]
+             smallcal(tables), loud(tables), *take_cases(tables)]
     files = table_files(tables, "tables/")
     for case in cases:
         for name, text in case.files().items():
@@ -228,7 +269,11 @@ def replay(out):
         folder = config_file.parent
         tables = folder if (folder / "cal.hex").exists() else out / "tables"
         config, cal, stv, bins, wanted = model.load_case(folder, tables)
-        got = model.run(config, cal, stv, bins)
+        try:
+            got = model.run(config, cal, stv, bins, takes=model.read_takes(folder))
+        except ValueError as error:
+            failures.append(f"{folder.name}: {error}")
+            continue
         if [r.word for r in got] != [r.word for r in wanted]:
             failures.append(f"{config_file.parent.name}: model and expect.hex differ")
     return failures

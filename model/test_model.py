@@ -159,6 +159,42 @@ def test_sequence_check_counts_drops():
     assert model.run(config, *tables(), second, enable=False) == []
 
 
+def test_start_bin_in_the_take_cycle():
+    config = model.Config(2, 2, 8, 0)
+    rng = np.random.RandomState(12)
+    ndps = [integer_ndp(config, random_channels(rng, 8, 100)) for _ in range(3)]
+    alone = [model.run(config, *tables(), bins)[0].word for bins in ndps]
+    stream = [item for bins in ndps for item in bins]
+    one_drop = 1 << 57
+
+    def words(cycle, release, at=len(ndps[0])):
+        results = model.run(config, *tables(), stream, takes=[model.Take(at, cycle)], release=release)
+        return [result.word for result in results]
+
+    assert words(0, "1.1") == alone
+    assert words(0, "1.0") == [alone[0], alone[2] + one_drop]
+    for release in model.RELEASES:
+        assert words(-1, release) == [alone[0], alone[2] + one_drop]
+        assert words(1, release) == alone
+
+    # a start bin before the result is offered counts toward that result
+    assert words(1, "1.1", at=len(ndps[0]) + 1) == [alone[0] + one_drop, alone[2]]
+
+
+def test_one_bin_ndp_in_the_take_cycle():
+    config = model.Config(1, 1, 1, 1)
+    rng = np.random.RandomState(13)
+    stream = []
+    for _ in range(3):
+        rx0, rx1 = rng.randint(-500, 500, (2, 2)).tolist()
+        stream.append(model.Bin.pack(0, model.tone(0), rx0, rx1))
+    alone = [model.run(config, *tables(), [item])[0].word for item in stream]
+    takes = [model.Take(1, 0), model.Take(2, 0)]
+    assert [r.word for r in model.run(config, *tables(), stream, takes=takes, release="1.1")] == alone
+    assert [r.word for r in model.run(config, *tables(), stream, takes=takes, release="1.0")] == \
+        [alone[0], alone[2] + (1 << 57)]
+
+
 def test_power_of_doubled_input():
     config = model.Config(8, 8, 16, 0)
     bins, _ = scenario.plane_wave_ndp(config, [Ray(100.0, 40.0)], np.random.RandomState(11), snr_db=30.0)
