@@ -3,6 +3,7 @@ include tools/tools.mk
 TOP := aod
 CLOCKS := clk bus_clk rng_clk
 CONFIG := signoff/aod.toml
+ECO_CONFIG := signoff/aod_eco.toml
 SIGNOFF ?= signoff
 STA ?= sta
 FLOW_HOME ?= /opt/orfs/flow
@@ -37,7 +38,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: all synth timing equiv equiv-place place layout views reserved-drc bench model early crossings floorplan-check check signoff clean FORCE
+.PHONY: eco-bench-signoff all synth timing equiv equiv-place place layout views reserved-drc bench model early crossings floorplan-check check signoff clean FORCE
 all: synth
 
 # SYNTHESIS
@@ -151,20 +152,28 @@ floorplan-check: place
 	CHECK_DESIGN=$(PLACED_DEF) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	scripts/test_check_floorplan.sh $(PLACED_DEF)
 
-# From a clean checkout to GDS, then the project's own scripts and the
-# router's check of the reserved tracks on the final
-# netlist and layout, then the whole sign-off run, and the drop at the M9 pins
-# with the power that the run wrote. A failing script does not stop the
-# sign-off run, but fails the target.
+# From a clean checkout to GDS for the release database and the ECO on it,
+# then on each the project's own scripts, the router's check of the reserved
+# tracks, the whole sign-off run, and the drop at the M9 pins with the power
+# that the run wrote. A failing script stops nothing, but fails the target.
 FINAL_NETLIST ?= build/flow/results/asap7/$(TOP)/base/6_final.v
 signoff: views
 	$(MAKE) -k checks checks-faults reserved-drc handoff-check model-check abstract-check views-repeat views-faults \
 	  SCAN_NETLIST=$(FINAL_NETLIST) SLVT_NETLIST=$(FINAL_NETLIST); \
-	  status=$$?; $(SIGNOFF) run $(CONFIG) || exit 1; \
-	  $(MAKE) ir-feed ir-feed-faults || status=1; exit $$status
+	  status=$$?; \
+	  $(SIGNOFF) run $(CONFIG) || status=1; \
+	  $(MAKE) ir-feed ir-feed-faults || status=1; \
+	  $(MAKE) -k eco-synth eco-checks eco-equiv eco-equiv-faults eco-bench-faults || status=1; \
+	  $(SIGNOFF) run $(ECO_CONFIG) || status=1; \
+	  $(MAKE) eco-ir-feed || status=1; \
+	  exit $$status
+
+# The patched RTL and testbench of the ECO, and the patched test's fault test
+eco-bench-signoff: eco-sources
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_bench
 
 # What CI runs
-check: model bench lanes lanes-faults synth equiv place equiv-place early crossings floorplan-check reset-x reset-x-faults slvt-share slvt-share-faults
+check: model bench eco-bench-signoff eco-bench-faults lanes lanes-faults synth equiv place equiv-place early crossings floorplan-check reset-x reset-x-faults slvt-share slvt-share-faults
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) build/signoff
@@ -176,3 +185,4 @@ include scripts/ir.mk
 include scripts/lanes.mk
 include tools/mutant.mk
 include tests/mutants/mutants.mk
+include eco/eco.mk

@@ -10,6 +10,8 @@ FINAL_DEF ?= $(CHECK_RESULTS)/6_final.def
 FINAL_SPEF ?= $(CHECK_RESULTS)/6_final.spef
 LAYOUT_TOOL ?= openroad
 CHECK_TIMEOUT ?= 1800
+# A folder of RTL files that replace the release files of the same name
+RESET_RTL ?=
 # RESET_SIM, the four-state simulator command, comes from tools/tools.mk.
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -35,7 +37,7 @@ scan-shift:
 	  scripts/scan_shift.sh
 
 reset-x:
-	@RESET_SIM="$(RESET_SIM)" RESET_WORK=$(CHECKS_DIR)/reset_x scripts/reset_x.sh
+	@RESET_SIM="$(RESET_SIM)" RESET_WORK=$(CHECKS_DIR)/reset_x scripts/reset_x.sh $(RESET_RTL)
 
 slvt-share:
 	@python3 scripts/slvt_share.py $(SLVT_NETLIST)
