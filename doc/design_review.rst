@@ -81,7 +81,7 @@ Second review
    * - R2-2
      - medium
      - The fate of an NDP that arrives during an estimate was open, and one reading breaks the 20,000-cycle bound.
-     - From an NDP's last bin until its result is taken, a starting NDP is discarded whole and counted once; ``fft_ready`` does not stall for it.
+     - From an NDP's last bin until its result is taken, a starting NDP is discarded whole and counted once; ``fft_ready`` does not stall for it. From release 1.1 a start bin in the take cycle itself begins a new NDP (ECO-1 to ECO-4 below).
      - ``test=busy``
    * - R2-3
      - medium
@@ -171,7 +171,7 @@ views and tests found H-1 to H-5.
    * - H-4
      - low
      - Two mutants survived: one in ``aod_bsc`` visible only with ``scan_en`` high, one in ``aod_ref`` called equivalent by reasoning.
-     - ``test=scan_capture`` raises ``scan_en`` with the estimator idle and while an estimate runs, and checks that the gated registers capture as specified; on the routed netlist it shifts every chain instead. It does not catch the ``aod_bsc`` mutant, which changes the neighbour phase only when ``start`` arrives outside IDLE, and the sequencer never gives that. The ``aod_ref`` mutant was given to the equivalence checker on the whole design (``make mutant-proof``), which ended without a verdict twice: after 10 minutes as committed, and after 39 minutes with the three resets named (INCONCLUSIVE, exit 2; excerpt in ``tools/``); at the unit alone the two differ, since they agree only in the context of the sequencer. Its fault test, a mutant that does change the result, also ends INCONCLUSIVE rather than NOT-EQUIVALENT, so on this design the checker decides changes of this kind neither way. Both stay listed misses.
+     - ``test=scan_capture`` raises ``scan_en`` with the estimator idle and while an estimate runs, and checks that the gated registers capture as specified; on the routed netlist it shifts every chain instead. It does not catch the ``aod_bsc`` mutant, which changes the neighbour phase only when ``start`` arrives outside IDLE, and the sequencer never gives that. The ``aod_ref`` mutant was given to the equivalence checker on the whole design (``make mutant-proof``), which ended without a verdict twice: after 10 minutes as committed, and after 39 minutes with the three resets named (excerpt in ``tools/``); at the unit alone the two differ, since they agree only in the context of the sequencer. Its fault test, a mutant that does change the result, also ends without a verdict rather than as a difference, so on this design the checker decides changes of this kind neither way. Both stay listed misses.
      - ``test=scan_capture``, ``make mutant-proof`` (not passing), ``make mutant-proof-faults``
    * - H-5
      - low
@@ -185,3 +185,48 @@ word layouts, the 16-bit store width for an eight-symbol sum, the two-cycle
 read-modify-write on single-port macros, the SRAM read and write paths with
 the 10% derate, the lane loops, the pass-through halves, the outline at 52%,
 pins per edge, scan chain lengths and static IR drop with the macros' 43 mW.
+
+Release 1.1 change
+------------------
+
+Release 1.1 lets a start bin that is accepted in the cycle in which the
+previous result is taken begin a new NDP. The change is made as an ECO on the
+routed release database. One reading of the requirements, the plan of the
+change and the released design looked for faults of the change across
+function, limits and budgets, and the plan was fixed for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - ECO-1
+     - medium
+     - Eight antennas, eight symbols, 245 groups, a result waiting and a start bin taken in the take cycle. If only the fan-in cones of the changed registers are copied into the layout, ``state``, ``v1`` and ``fft_ready`` follow the new logic, but the enables of three clock gates of separation (``u_gate_expect``, ``u_gate_s1``, ``u_gate_mag``) still see the release ``begin_ndp``. The stage-1 and expected-bin registers keep the old NDP's values, the second bin mismatches and the NDP is dropped as in 1.0.
+     - The ECO patches the one net: a gate (``est_busy`` and not the take) stands in front of every load of ``est_busy`` in separation, so every register and clock-gate enable behind it follows.
+     - Sign-off ``equiv`` and ``rtl`` of ``signoff/aod_eco.toml`` and ``make eco-equiv`` (ECO netlist against the patched RTL, run r10); the take-cycle sections of ``test=busy`` on the ECO's routed netlist (sign-off ``gatesim``, run r10)
+   * - ECO-2
+     - medium
+     - Sweeping replaced cones removes cells, and placing resized cells again moves them, and each fails a placement keep of the frozen layout. A goal on moved cells would contradict the keep list.
+     - The ECO keeps ports, pins, pin order, outline and placement, with goals of no cell removed and none moved and a bound on cells added. Start cells are locked while the legalizer runs, and repair may only size new cells and add buffers.
+     - Sign-off ``frozen`` and ``goals`` of ``signoff/aod_eco.toml`` (2 cells added, 0 removed, 0 moved, run r10)
+   * - ECO-3
+     - medium
+     - With the release design file, the ECO netlist fails the release ``test=busy``, which expects the drop, ``rtl`` compares with the 1.0 RTL, and the committed models can match only one database, since the ``res_ready`` setup arc grows from 8 ps to over 100 ps.
+     - ``signoff/aod_eco.toml`` names ``eco/design.json`` with the patched RTL and testbench copies, and its own synthesized netlist. The 1.1 views are committed in ``views_eco/`` under that configuration's rebuilt check, and ``views/`` stays the 1.0 set.
+     - Whole sign-off runs of both configurations in one ``make signoff`` (run r11)
+   * - ECO-4
+     - low
+     - The ECO's legalization and incremental routing run outside the flow's stages, so the padding and the clock trunk and leaf layer holds would not apply, and the router can reroute neighbours and trunks.
+     - The ECO script sources the flow's padding hook before legalizing and gives the router the trunk and leaf layer holds before global and detailed routing. It checks that the reserved tracks' obstructions are all still in the database.
+     - ``layout-rules`` and ``reserved-drc`` on the ECO database and sign-off ``clocks`` (run r10)
+
+The same reading found no fault in the take-cycle start cycle by cycle
+against ``est_busy``, ``result_pending``, the drop count, STATUS and the model,
+in a single-symbol single-group NDP, in an enable write, a reset, drop
+saturation or a dropped NDP at or next to the take, and in the budget of the
+new path from ``res_ready``. A result load and a take never share a cycle.

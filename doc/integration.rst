@@ -18,6 +18,15 @@ and compares them with the committed ones (rebuilt check). The routed
 database, GDS, netlist and parasitics are build results and are not
 committed.
 
+From release 1.1 the block to integrate is the ECO database
+(``make eco-layout``, in ``build/flow/results/asap7/aod/eco/``), and its
+views are built by ``make eco-views`` into ``build/flow/views_eco/`` and
+committed in ``views_eco/``. They have the same files and are read the same
+way. The abstract differs from 1.0 in the obstructions of the five
+rerouted nets on M6 and M7, and the models in the ``res_ready`` arcs: its
+setup at SS is about 186 ps in 1.1, where it was 8 ps, because ``res_ready``
+now reaches separation's control. ``views/`` stays the release 1.0 set.
+
 .. list-table::
    :header-rows: 1
 

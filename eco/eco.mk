@@ -140,9 +140,9 @@ $(ECO_WORK)/equiv.pass: $(ECO_RESULTS)/6_final.odb $(ECO_SYNTH_DIR)/$(TOP).v too
 eco-equiv: $(ECO_WORK)/equiv.pass
 
 # The release netlist against the patched RTL must not pass. The checker
-# ends it without a verdict (INCONCLUSIVE) rather than with a trace, as it
-# does for the mutant proof's fault test, so any verdict but EQUIVALENT is
-# taken, and a run that stops before a verdict is not.
+# ends it undecided rather than with a trace, as it does for the mutant
+# proof's fault test, so any verdict but a pass is taken, and a run that
+# stops before a verdict is not.
 .PHONY: eco-equiv-faults eco-equiv-release
 eco-equiv-release: RTL_FILES = $(ECO_RTL_FILES)
 eco-equiv-release: $(RELEASE_RESULTS)/6_final.odb $(ECO_SYNTH_DIR)/$(TOP).v
@@ -151,7 +151,7 @@ eco-equiv-release: $(RELEASE_RESULTS)/6_final.odb $(ECO_SYNTH_DIR)/$(TOP).v
 eco-equiv-faults:
 	@if $(MAKE) --no-print-directory eco-equiv-release > $(ECO_WORK)/equiv_fault.log 2>&1; then \
 	  echo "FAIL eco-equiv-faults: the release netlist passed as the patched RTL"; exit 1; fi
-	@grep -m1 -E 'Verdict: (NOT-EQUIVALENT|INCONCLUSIVE)' $(ECO_WORK)/equiv_fault/equiv.log \
+	@$(call equiv_refused,$(ECO_WORK)/equiv_fault) \
 	  || { echo "FAIL eco-equiv-faults: no verdict, see $(ECO_WORK)/equiv_fault.log"; exit 1; }
 	@echo "PASS eco-equiv-faults: the release netlist is not taken as the patched RTL"
 

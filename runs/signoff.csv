@@ -18,3 +18,22 @@ aod,setup_slack_ns,0.038435
 aod,synth_cells,39164
 aod,timed_endpoints,49968
 aod,wire_length_um,440622
+aod_eco,bench_beamscan_cycles,4608
+aod_eco,bench_estimate_cycles,13558
+aod_eco,bench_lanes,4
+aod_eco,bench_ndp_start_ns,139141
+aod_eco,bench_result_end_ns,154732
+aod_eco,cell_area_um2,7956.34
+aod_eco,core_area_um2,32006
+aod_eco,die_area_um2,33592.3
+aod_eco,estimate_cycles_at_3_lanes,15094
+aod_eco,excepted_endpoints,21673
+aod_eco,exceptions,27
+aod_eco,hold_slack_ns,0.012078
+aod_eco,max_delays_ns,11.8929
+aod_eco,period_ns,0.892857
+aod_eco,power_mw,93.2162
+aod_eco,setup_slack_ns,0.038434
+aod_eco,synth_cells,39112
+aod_eco,timed_endpoints,49968
+aod_eco,wire_length_um,440786
