@@ -186,3 +186,4 @@ include scripts/lanes.mk
 include tools/mutant.mk
 include tests/mutants/mutants.mk
 include eco/eco.mk
+include eco/spare.mk

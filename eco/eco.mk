@@ -12,22 +12,28 @@ ECO_CORES ?= 8
 
 include eco/sources.mk
 
-ECO_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath build/flow) FLOW_VARIANT=eco \
+# $(call eco_flow,VARIANT) is the flow's make for the results of one ECO.
+eco_flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(abspath flow/config.mk) WORK_HOME=$(abspath build/flow) FLOW_VARIANT=$(1) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(ECO_CORES) \
   SYNTH_NETLIST_FILES=$(abspath build/synth/aod.v) \
   ECO_DIR=$(ECO_DIR) FLOW_DIR=$(abspath flow)
+ECO_MAKE = $(call eco_flow,eco)
 
-# $(call eco_stage,NAME,INPUTS) runs eco/NAME.tcl once its inputs' content changed.
+# $(call eco_stage,NAME,INPUTS[,VARIANT,START,WORK,SCRIPT,MORE]) runs eco/SCRIPT.tcl
+# (default NAME) in the VARIANT's results (default eco), from START's final
+# database (default base), once the content of its inputs or of the MORE
+# scripts changed.
 define eco_stage
-$(ECO_WORK)/$(1).sha256: $(2) $(ECO_DIR)/$(1).tcl $(ECO_DIR)/common.tcl FORCE
-	$$(call stamp,$(2) $(ECO_DIR)/$(1).tcl $(ECO_DIR)/common.tcl)
+$(or $(5),$(ECO_WORK))/$(1).sha256: $(2) $(ECO_DIR)/$(or $(6),$(1)).tcl $(ECO_DIR)/common.tcl $(7) FORCE
+	$$(call stamp,$(2) $(ECO_DIR)/$(or $(6),$(1)).tcl $(ECO_DIR)/common.tcl $(7))
 
-$(ECO_WORK)/$(1).done: $(ECO_WORK)/$(1).sha256
-	$(ECO_MAKE) run RUN_SCRIPT=$(ECO_DIR)/$(1).tcl RUN_LOG_NAME_STEM=eco_$(1) \
-	  ECO_START_ODB=../base/6_final.odb ECO_START_SDC=../base/6_1_fill.sdc > $(ECO_WORK)/$(1).log 2>&1 \
-	  || { grep -E 'ERROR|Error' $(ECO_WORK)/$(1).log | head -5; tail -5 $(ECO_WORK)/$(1).log; exit 1; }
-	grep -E '^\[(INFO|WARNING) ECO' $(ECO_WORK)/$(1).log | tail -20
+$(or $(5),$(ECO_WORK))/$(1).done: $(or $(5),$(ECO_WORK))/$(1).sha256
+	$(call eco_flow,$(or $(3),eco)) run RUN_SCRIPT=$(ECO_DIR)/$(or $(6),$(1)).tcl RUN_LOG_NAME_STEM=eco_$(1) \
+	  ECO_START_ODB=../$(or $(4),base)/6_final.odb ECO_START_SDC=../$(or $(4),base)/6_1_fill.sdc \
+	  > $(or $(5),$(ECO_WORK))/$(1).log 2>&1 \
+	  || { grep -E 'ERROR|Error' $(or $(5),$(ECO_WORK))/$(1).log | head -5; tail -5 $(or $(5),$(ECO_WORK))/$(1).log; exit 1; }
+	grep -E '^\[(INFO|WARNING) ECO' $(or $(5),$(ECO_WORK))/$(1).log | tail -20
 	touch $$@
 endef
 

@@ -1,0 +1,81 @@
+# RELEASE 1.2 SPARE CELLS
+# Spare groups on the routed release 1.1 database, in the flow's spare
+# variant. Each stage writes its own database and is redone when the content
+# of its inputs changes.
+SPARE_WORK := build/spare
+SPARE_RESULTS := build/flow/results/asap7/aod/spare
+SPARE_REPORTS := build/flow/reports/asap7/aod/spare
+SPARE_LOGS := build/flow/logs/asap7/aod/spare
+SPARE_SCRIPTS := $(ECO_DIR)/spare_common.tcl
+
+# PLACEMENT AND TIE ROUTES
+# The tie nets are routed right after each placement. Where the router had
+# to move a release wire to reach a spare pin, the route stage lists the
+# spares beside it and stops; their sites are then held clear, and both
+# stages run again.
+SPARE_RUN = $(call eco_flow,spare) run ECO_START_ODB=../eco/6_final.odb ECO_START_SDC=../eco/6_1_fill.sdc \
+  SPARE_SITES=$(abspath $(SPARE_WORK))/sites.txt
+SPARE_INPUTS := $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_1_fill.sdc $(ECO_DIR)/spare.tcl \
+  $(ECO_DIR)/spare_route.tcl $(ECO_DIR)/common.tcl $(SPARE_SCRIPTS)
+
+$(SPARE_WORK)/route.sha256: $(SPARE_INPUTS) FORCE
+	$(call stamp,$(SPARE_INPUTS))
+
+$(SPARE_WORK)/route.done: $(SPARE_WORK)/route.sha256
+	rm -f $(SPARE_WORK)/sites.txt $(SPARE_RESULTS)/spare_sites_found.txt
+	touch $(SPARE_WORK)/sites.txt
+	for round in 1 2 3 4 5 6; do \
+	  $(SPARE_RUN) RUN_SCRIPT=$(ECO_DIR)/spare.tcl RUN_LOG_NAME_STEM=spare_place > $(SPARE_WORK)/place.log 2>&1 \
+	    || { grep -E 'ERROR|Error' $(SPARE_WORK)/place.log | head -5; exit 1; }; \
+	  grep -E '^\[(INFO|WARNING) ECO-01' $(SPARE_WORK)/place.log | tail -8; \
+	  if $(SPARE_RUN) RUN_SCRIPT=$(ECO_DIR)/spare_route.tcl RUN_LOG_NAME_STEM=spare_route \
+	      > $(SPARE_WORK)/route.log 2>&1; then \
+	    grep -E '^\[(INFO|WARNING) ECO' $(SPARE_WORK)/route.log | tail -3; touch $@; exit 0; fi; \
+	  grep -q 'ERROR ECO-0126' $(SPARE_WORK)/route.log || { grep -E 'ERROR|Error' $(SPARE_WORK)/route.log | head -5; exit 1; }; \
+	  grep -E '^\[WARNING ECO-0120' $(SPARE_WORK)/route.log; \
+	  echo "Round $$round: $$(wc -l < $(SPARE_RESULTS)/spare_sites_found.txt) spare sites to hold clear"; \
+	  cat $(SPARE_RESULTS)/spare_sites_found.txt >> $(SPARE_WORK)/sites.txt; \
+	done; \
+	echo "Start nets are still routed again after $$round rounds."; exit 1
+
+$(SPARE_RESULTS)/1_spare.odb $(SPARE_RESULTS)/1_spare.def $(SPARE_RESULTS)/2_route.odb: $(SPARE_WORK)/route.done
+
+$(eval $(call eco_stage,fill,$(SPARE_RESULTS)/2_route.odb,spare,eco,$(SPARE_WORK)))
+$(SPARE_RESULTS)/6_1_fill.odb: $(SPARE_WORK)/fill.done
+
+.PHONY: spare-route
+spare-route: $(SPARE_WORK)/route.done
+
+# FINAL REPORT, DEF AND GDS
+$(SPARE_RESULTS)/6_final.odb: $(SPARE_RESULTS)/6_1_fill.odb $(ECO_RESULTS)/6_1_fill.sdc
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(SPARE_RESULTS)/6_1_fill.sdc
+	$(call eco_flow,spare) do-6_report > $(SPARE_WORK)/report.log 2>&1 || { tail -5 $(SPARE_WORK)/report.log; exit 1; }
+	cat $(SPARE_REPORTS)/6_figures.rpt
+
+$(SPARE_RESULTS)/6_final.def: $(SPARE_RESULTS)/6_final.odb flow/write_final.tcl flow/routing.tcl
+	FLOW_ODB=$< FLOW_DEF_OUT=$@.tmp $(PNR_EXE) -no_init -exit flow/write_final.tcl > $(SPARE_WORK)/def.log 2>&1 \
+	  || { tail -5 $(SPARE_WORK)/def.log; exit 1; }
+	mv $@.tmp $@
+
+$(SPARE_RESULTS)/6_final.gds: $(SPARE_RESULTS)/6_final.def
+	$(call eco_flow,spare) do-gds > $(SPARE_WORK)/gds.log 2>&1 || { tail -5 $(SPARE_WORK)/gds.log; exit 1; }
+
+.PHONY: spare-layout
+spare-layout: $(SPARE_RESULTS)/6_final.gds
+
+# The release 1.1 final stage copies its constraints beside its database.
+$(ECO_RESULTS)/6_1_fill.sdc: $(ECO_RESULTS)/6_final.odb
+
+# HAND-OFF VIEWS OF RELEASE 1.2
+# The tape-out set, from the spare database, into a folder of its own.
+# views_spare/ holds the committed set.
+SPARE_VIEW_SETTINGS = FLOW_RESULTS=$(abspath $(SPARE_RESULTS)) FLOW_VIEWS=$(abspath build/flow/views_spare) \
+  FLOW_REPORTS=$(abspath $(SPARE_REPORTS)) FLOW_LOGS=$(abspath $(SPARE_LOGS)) \
+  VIEWS_CHECKS=build/checks_spare/views COMMITTED_VIEWS=views_spare
+
+.PHONY: spare-views spare-views-commit
+spare-views: spare-layout
+	$(MAKE) -f flow/flow.mk views $(SPARE_VIEW_SETTINGS)
+
+spare-views-commit: spare-views
+	$(MAKE) views-commit $(SPARE_VIEW_SETTINGS)
