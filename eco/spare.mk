@@ -79,3 +79,36 @@ spare-views: spare-layout
 
 spare-views-commit: spare-views
 	$(MAKE) views-commit $(SPARE_VIEW_SETTINGS)
+
+# TRIAL OF THE SPARES
+# A scratch copy of the release 1.2 database, not a release: one spare of
+# each function in the group beside separation's control is taken as a
+# later metal-only ECO would take it, routed, and judged against the 1.2
+# database with the base layers kept.
+TRIAL_WORK := build/trial
+TRIAL_RESULTS := build/flow/results/asap7/aod/trial
+
+$(eval $(call eco_stage,trial,$(SPARE_RESULTS)/6_final.odb $(SPARE_RESULTS)/6_1_fill.sdc,trial,spare,$(TRIAL_WORK),,$(SPARE_SCRIPTS)))
+$(TRIAL_RESULTS)/6_1_fill.odb: $(TRIAL_WORK)/trial.done
+$(SPARE_RESULTS)/6_1_fill.sdc: $(SPARE_RESULTS)/6_final.odb
+
+$(TRIAL_RESULTS)/6_final.odb: $(TRIAL_RESULTS)/6_1_fill.odb
+	cp $(SPARE_RESULTS)/6_1_fill.sdc $(TRIAL_RESULTS)/6_1_fill.sdc
+	$(call eco_flow,trial) do-6_report > $(TRIAL_WORK)/report.log 2>&1 || { tail -5 $(TRIAL_WORK)/report.log; exit 1; }
+	cat build/flow/reports/asap7/aod/trial/6_figures.rpt
+
+$(TRIAL_RESULTS)/6_final.def: $(TRIAL_RESULTS)/6_final.odb flow/write_final.tcl flow/routing.tcl
+	FLOW_ODB=$< FLOW_DEF_OUT=$@.tmp $(PNR_EXE) -no_init -exit flow/write_final.tcl > $(TRIAL_WORK)/def.log 2>&1 \
+	  || { tail -5 $(TRIAL_WORK)/def.log; exit 1; }
+	mv $@.tmp $@
+
+$(TRIAL_WORK)/arcs.rpt: $(TRIAL_RESULTS)/6_final.def eco/trial_timing.tcl
+	FLOW_PLATFORM=build/flow/platform/asap7 TRIAL_SDC=constraints/aod_func.sdc TRIAL_DEF=$< \
+	  TRIAL_SPEF=$(TRIAL_RESULTS)/6_final.spef openroad -no_init -no_splash -exit eco/trial_timing.tcl > $@.tmp 2>&1 \
+	  || { tail -5 $@.tmp; exit 1; }
+	mv $@.tmp $@
+
+.PHONY: spare-trial
+spare-trial: $(TRIAL_WORK)/arcs.rpt
+	grep -E '^(Release|Taken|Arc)' $<
+	$(SIGNOFF) run eco/trial.toml --only frozen,routing --out build/signoff/trial
