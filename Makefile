@@ -4,6 +4,7 @@ TOP := aod
 CLOCKS := clk bus_clk rng_clk
 CONFIG := signoff/aod.toml
 ECO_CONFIG := signoff/aod_eco.toml
+SPARE_CONFIG := signoff/aod_spare.toml
 SIGNOFF ?= signoff
 STA ?= sta
 FLOW_HOME ?= /opt/orfs/flow
@@ -38,7 +39,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: eco-bench-signoff all synth timing equiv equiv-place place layout views reserved-drc bench model early crossings floorplan-check check signoff clean FORCE
+.PHONY: eco-bench-signoff spare-design-signoff all synth timing equiv equiv-place place layout views reserved-drc bench model early crossings floorplan-check check signoff clean FORCE
 all: synth
 
 # SYNTHESIS
@@ -152,28 +153,46 @@ floorplan-check: place
 	CHECK_DESIGN=$(PLACED_DEF) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	scripts/test_check_floorplan.sh $(PLACED_DEF)
 
-# From a clean checkout to GDS for the release database and the ECO on it,
-# then on each the project's own scripts, the router's check of the reserved
-# tracks, the whole sign-off run, and the drop at the M9 pins with the power
-# that the run wrote. A failing script stops nothing, but fails the target.
+# From a clean checkout to GDS for release 1.0, the release 1.1 ECO on it
+# and the release 1.2 spare ECO on that; then on each database the project's
+# own scripts, the router's check of the reserved tracks, the whole sign-off
+# run and the drop at the M9 pins with the power that the run wrote. The own
+# scripts run beside the three sign-off runs, which go one at a time for
+# their memory. A failing script stops nothing, but fails the target.
 FINAL_NETLIST ?= build/flow/results/asap7/$(TOP)/base/6_final.v
-signoff: views
-	$(MAKE) -k checks checks-faults reserved-drc handoff-check model-check abstract-check views-repeat views-faults \
-	  SCAN_NETLIST=$(FINAL_NETLIST) SLVT_NETLIST=$(FINAL_NETLIST); \
-	  status=$$?; \
+OWN_CHECKS_LOG := build/own_checks.log
+signoff: views eco-views spare-views eco-synth
+	@mkdir -p build; \
+	  ( $(MAKE) -k own-checks > $(OWN_CHECKS_LOG) 2>&1 ) & own=$$!; \
+	  status=0; \
 	  $(SIGNOFF) run $(CONFIG) || status=1; \
 	  $(MAKE) ir-feed ir-feed-faults || status=1; \
-	  $(MAKE) -k eco-synth eco-checks eco-equiv eco-equiv-faults eco-bench-faults || status=1; \
 	  $(SIGNOFF) run $(ECO_CONFIG) || status=1; \
 	  $(MAKE) eco-ir-feed || status=1; \
+	  $(SIGNOFF) run $(SPARE_CONFIG) || status=1; \
+	  $(MAKE) spare-ir-feed || status=1; \
+	  wait $$own || status=1; \
+	  grep -E '^(PASS|FAIL|ok|make.*Error)' $(OWN_CHECKS_LOG); \
+	  exit $$status
+
+.PHONY: own-checks
+own-checks:
+	$(MAKE) -k checks checks-faults reserved-drc handoff-check model-check abstract-check views-repeat views-faults \
+	  SCAN_NETLIST=$(FINAL_NETLIST) SLVT_NETLIST=$(FINAL_NETLIST); status=$$?; \
+	  $(MAKE) -k eco-checks eco-equiv eco-equiv-faults eco-bench-faults || status=1; \
+	  $(MAKE) -k spare-checks || status=1; \
 	  exit $$status
 
 # The patched RTL and testbench of the ECO, and the patched test's fault test
 eco-bench-signoff: eco-sources
 	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench --out build/signoff/eco_bench
 
+# The spare configuration's lock and design checks; its bench is the ECO's.
+spare-design-signoff: eco-sources
+	$(SIGNOFF) run $(SPARE_CONFIG) --only lock,design --out build/signoff/spare_design
+
 # What CI runs
-check: model bench eco-bench-signoff eco-bench-faults lanes lanes-faults synth equiv place equiv-place early crossings floorplan-check reset-x reset-x-faults slvt-share slvt-share-faults
+check: model bench eco-bench-signoff eco-bench-faults spare-design-signoff lanes lanes-faults synth equiv place equiv-place early crossings floorplan-check reset-x reset-x-faults slvt-share slvt-share-faults
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) build/signoff

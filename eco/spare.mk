@@ -112,3 +112,48 @@ $(TRIAL_WORK)/arcs.rpt: $(TRIAL_RESULTS)/6_final.def eco/trial_timing.tcl
 spare-trial: $(TRIAL_WORK)/arcs.rpt
 	grep -E '^(Release|Taken|Arc)' $<
 	$(SIGNOFF) run eco/trial.toml --only frozen,routing --out build/signoff/trial
+
+# OWN CHECKS ON THE SPARE DATABASE
+# The same scripts and fault tests as on release 1.1, with the reach of the
+# groups added. The chains are traced in the spare database's own netlist,
+# leaving out the tied spare flops, which are on no chain while unused.
+SPARE_CHECKS := build/checks_spare
+SPARE_CHECK_SETTINGS = $(SPARE_VIEW_SETTINGS) CHECKS_DIR=$(SPARE_CHECKS) CHECK_RESULTS=$(SPARE_RESULTS) \
+  SCAN_NETLIST=$(SPARE_RESULTS)/6_final.v SLVT_NETLIST=$(SPARE_RESULTS)/6_final.v \
+  SCAN_REPORT=$(SPARE_CHECKS)/scan_chains.rpt RESET_RTL=$(ECO_WORK)/rtl \
+  IR_LAYOUT=$(SPARE_RESULTS)/6_final.def IR_POWER=build/signoff/aod_spare/power/instances.tsv \
+  IR_DIR=$(SPARE_CHECKS)/ir_feed
+
+.PHONY: spare-checks spare-chains spare-chains-faults spare-reach spare-reach-faults spare-ir-feed
+spare-chains: spare-layout
+	@mkdir -p $(SPARE_CHECKS)
+	python3 scripts/chain_report.py $(SPARE_RESULTS)/6_final.v $(SPARE_CHECKS)/scan_chains.rpt
+
+spare-chains-faults:
+	FAULT_WORK=$(SPARE_CHECKS)/faults/chain_report tests/faults/chain_report.sh $(SPARE_RESULTS)/6_final.v
+
+# Reach after placement and on the final database
+spare-reach:
+	$(call layout_check,spare_reach_place,scripts/spare_reach.tcl,LAYOUT=$(SPARE_RESULTS)/1_spare.def)
+	$(call layout_check,spare_reach,scripts/spare_reach.tcl,LAYOUT=$(SPARE_RESULTS)/6_final.def)
+
+spare-reach-faults:
+	FAULT_WORK=$(SPARE_CHECKS)/faults/spare_reach tests/faults/spare_reach.sh $(SPARE_RESULTS)/6_final.def
+
+spare-checks: spare-views spare-chains
+	$(MAKE) -k checks checks-faults handoff-check model-check abstract-check views-repeat views-faults \
+	  spare-reach spare-reach-faults spare-chains-faults $(SPARE_CHECK_SETTINGS)
+	$(MAKE) -f flow/flow.mk reserved-drc $(SPARE_VIEW_SETTINGS)
+
+spare-ir-feed:
+	$(MAKE) ir-feed ir-feed-faults $(SPARE_CHECK_SETTINGS)
+
+# LEAKAGE OF THE SPARES
+# At TT, the sign-off power corner, and at SS
+.PHONY: spare-power
+spare-power: spare-layout
+	@for corner in TT SS; do \
+	  FLOW_PLATFORM=build/flow/platform/asap7 CORNER=$$corner SPARE_DEF=$(SPARE_RESULTS)/6_final.def \
+	    SPARE_SDC=constraints/aod_func.sdc openroad -no_init -no_splash -exit eco/spare_power.tcl \
+	    > $(SPARE_WORK)/power_$$corner.log 2>&1 || { tail -3 $(SPARE_WORK)/power_$$corner.log; exit 1; }; \
+	  grep '^Spare' $(SPARE_WORK)/power_$$corner.log; done
