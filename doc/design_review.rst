@@ -230,3 +230,55 @@ against ``est_busy``, ``result_pending``, the drop count, STATUS and the model,
 in a single-symbol single-group NDP, in an enable write, a reset, drop
 saturation or a dropped NDP at or next to the take, and in the budget of the
 new path from ``res_ready``. A result load and a take never share a cycle.
+
+Release 1.2 change
+------------------
+
+Release 1.2 is the release 1.1 database with spare-cell groups added, so
+that a later fix can be made in metal and vias alone. A reading of the plan
+of the change against the requirements and the release 1.1 design found the
+cases S-1 to S-5, and the plan was fixed for each. Figures are from run r12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - S-1
+     - medium
+     - On a square 25 um grid the centre of each square is exactly 25 um from its four groups. Packing moves a group by up to 3 um, and points on macros move 8 um or more, so a lane register at (163.0, 112.5) um ends up 25.5 um from its nearest group.
+     - A staggered lattice (rows 19 um apart, groups 38 um apart along a row, alternate rows offset by 19 um), with points moved off the macros and the fence, and a second pass that adds a group beside each register beyond 22 um. The goal on ``cells_added`` is set from the count placed.
+     - ``make spare-reach`` after placement and on the final database (worst 21.95 um, run r12), and its fault test, which moves group g41 by 10 um and sees the check fail
+   * - S-2
+     - medium
+     - The release 1.1 fix rebuilt from a first mix (an AOI21xp5 and an inverter for the AO21x2, a BUFx2 for the BUFx3) adds about 64.6 ps at SS, against the path's slack of +63.9 ps.
+     - AO21x2 and OA21x2 in SLVT, one of the two inverters in x2, and a BUFx4.
+     - Trial of the spares (``make spare-trial``), with the arcs of the taken AO21x2 and BUFx4 at the release 1.1 loads (run r12)
+   * - S-3
+     - medium
+     - The database refuses to change the connections of a dont_touch instance. A dont_touch set before the tie connections and ``global_connect``, or left on a spare that a later ECO takes, stops the ECO.
+     - The stage sets dont_touch as its last edit. A later ECO clears it on the spares it takes.
+     - The trial, with 11 spares rewired and routed in metal alone, no database error and the base layers unchanged (run r12)
+   * - S-4
+     - low
+     - The 92 tied spare flops look like scan flops on no chain. A taken spare flop stitched in metal changes chain lengths that an ECO would read from the release report.
+     - The chain report is traced from each database's own netlist and leaves out the tied spare flops, with the reason. A taken flop joins a chain of its own clock domain.
+     - ``make spare-chains`` (16 chains, 92 flops left out) and scan shift through all 16 chains on the 1.2 database, and the chain report's fault test (run r12)
+   * - S-5
+     - low
+     - About 700 cells in former fill gaps beside start cells can cost pin access. Detailed routing then reroutes start nets, clock leaf nets included (FF hold +12.1 ps), and no goal shows it.
+     - One site of padding beside every spare, a goal of ``nets_rerouted`` at most the number of tie nets, and clock spread and FF hold read again. Beyond the review, the layout showed two more causes. The scan flop's M2 pins and obstructions shorted release M2 wires at 28 spares, and 4 release nets were rerouted to reach tie pins. Both were resolved by moving the spares, not the wires.
+     - Sign-off ``frozen`` and ``goals`` of ``signoff/aod_spare.toml`` (``nets_rerouted`` 46, the tie nets alone, run r12)
+
+The same reading found no fault in function and equivalence with tied inputs
+and open outputs, in scan shift with the chains unchanged, in the tied flop
+clocks outside the clock walks, or in the tie-net loading of about 37 input
+pins a net. Nor did it find one in the padding of the one four-input spare,
+the reserved tracks and trunks with the 1,450 obstructions kept, fill outside
+the frozen counts, area, SLVT share, leakage, the registers of the
+pass-through fence, or the time that the release 1.2 configuration adds to
+``make signoff``.

@@ -535,3 +535,225 @@ included:
 The 257 pass-through registers lie within 2.5 ps of their mean at both
 corners. The SRAM clock pins arrive between -24.0 and +3.8 ps of the
 ``clk`` mean at SS, and between -14.4 and +0.6 ps at FF.
+
+Spare cells (release 1.2)
+-------------------------
+
+Release 1.2, the tape-out database, is the release 1.1 database with groups
+of spare cells added, so that a later fix can be made in metal and vias
+alone. No release 1.1 cell moves, changes its master or loses a connection.
+``make spare-layout`` builds it from the routed release 1.1 database. All
+figures in this section are from its run r12, and the coordinates are those
+of the layout, from the die's lower-left corner.
+
+Each group holds the 15 spares below and one tie-low cell
+(TIELOx1_ASAP7_75t_L), 16 cells in all. The last column counts each master
+in the routed release 1.1 netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - function
+     - master
+     - flavour
+     - count
+     - fix it serves
+     - in release 1.1
+   * - inverter
+     - INVx1_ASAP7_75t_L, INVx2_ASAP7_75t_L
+     - LVT
+     - 1 each
+     - inversion, polarity
+     - 3,405 and 458
+   * - buffer
+     - BUFx4_ASAP7_75t_L
+     - LVT
+     - 1
+     - long or heavily loaded net
+     - 2,894
+   * - NAND2, NOR2
+     - NAND2xp67_ASAP7_75t_L, NOR2xp67_ASAP7_75t_L
+     - LVT
+     - 2 each
+     - gating, enables
+     - 285 and 414
+   * - AOI21, OAI21
+     - AOI21x1_ASAP7_75t_L, OAI21x1_ASAP7_75t_L
+     - LVT
+     - 1 each
+     - and-or terms of control and mux selects
+     - 161 and 137
+   * - AO21, OA21
+     - AO21x2_ASAP7_75t_SL, OA21x2_ASAP7_75t_SL
+     - SLVT
+     - 1 each
+     - and-or terms where timing is tight
+     - 48 and 53
+   * - XOR2
+     - XOR2x2_ASAP7_75t_L
+     - LVT
+     - 1
+     - parity, compare, polarity
+     - 266
+   * - AOI22
+     - AOI22x1_ASAP7_75t_L
+     - LVT
+     - 1
+     - two-way mux
+     - 57
+   * - scan flop
+     - SDFHx1_ASAP7_75t_L
+     - LVT
+     - 2
+     - missing pipeline stage or state bit
+     - 8,932
+
+The plan's text counts 16 spares for this list of functions, which adds up
+to 15. We place the listed functions and add none, since neither the
+netlist nor a timing report gives a reason for a sixteenth.
+
+The inverters serve inversion and polarity fixes and the buffer a long or
+heavily loaded net. NAND2 and NOR2 serve gating and enables, the AOI21,
+OAI21, AO21 and OA21 the and-or terms of control and mux-select fixes, and
+the AOI22 a two-way mux. The XOR2 serves a parity or compare term or a
+polarity, and the flops a missing pipeline stage or state bit. The scan flop
+is the design's own, in LVT like most of the logic. The AOI22 is the one
+spare with four inputs and is padded as the technology rules ask.
+
+The control modules of the release 1.1 netlist (sequencer, registers, ring,
+clock-domain crossings, reset and refinement) hold 2,537 cells. Their
+commonest cells are these.
+
+====== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+cell   SDFH  INV   AO21  AO32  AND2  OAI22 OR2   NOR2  OA21  NAND2 XOR2  OAI21
+count  619   395   289   246   147   104   62    41    29    29    21    8
+====== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== ===== =====
+
+Across the whole netlist each master of the mix is the drive that the
+netlist itself uses most for its function. The release 1.1 fix needed an
+AO21x2 in SLVT and a BUFx3 to meet timing from ``res_ready``. The mix has
+the AO21x2 in SLVT and a BUFx4, a size up from the BUFx3 (design review,
+Release 1.2 change, S-2).
+
+Every register should lie within 25 um (Manhattan) of a group. A square
+grid of 25 um pitch leaves the centre of each square exactly 25 um
+(Manhattan) from its four groups, with nothing left for the group's box or
+for groups pushed off macros. We place the groups on a staggered lattice
+instead, with rows 19 um apart, groups 38 um apart along a row and alternate
+rows offset by 19 um. Its Manhattan diamonds of radius 19 um tile the plane,
+so every point lies within 19 um of a lattice point.
+
+- The lattice starts 9.5 um inside the core's south-west corner (core x 2.16
+  to 213.84 um, y 2.16 to 153.36 um). It has 8 rows, with 6 points in even
+  rows and 5 in odd ones, 44 points in all.
+- A group's box of 6 x 6 um must lie on free standard-cell area, which we
+  map on a 1 um grid over the core. A square is free where its centre lies
+  in a row and it touches neither the pass-through fence nor a placement
+  blockage. Rows are already cut around the macros and their halos, so the
+  macros need no test of their own.
+- A point whose box is not all free moves to the nearest point (Manhattan)
+  where it is. Of the 44 points, 20 moved.
+- A second pass adds a group at the free point nearest to the register
+  farthest from every group, as long as any register lies beyond 22 um. This
+  leaves 3 um for packing a group into its box. The pass added 2 groups, for
+  registers at (208.9, 67.1) um, 23.7 um away, and (72.7, 126.5) um, 22.2 um
+  away.
+
+Each group's cells start as a small array at its point. The legalizer takes
+them to the nearest free sites with every release cell locked, the flow's
+padding hook sourced and one site of padding on each side of every spare
+(design review, Release 1.2 change, S-5). The largest group spreads over 8.7
+x 4.9 um (group 21), and all others fit in about 7.3 um.
+
+Two causes of further moves showed in the layout. Both move spares, never a
+release wire.
+
+- The scan flop has pins and obstructions on M2, where the fill had none, so
+  a release M2 wire over its sites would short. The router's rule check runs
+  after each legalization, and a marked spare is held off its sites by a
+  blockage and legalized again. This took 8 rounds, and the first moved 28
+  spares.
+- In the first route the tie nets could reach a spare pin only by moving a
+  release M2 wire, on 4 start nets (``bus_o_data[220]``, ``u_cov._07056_``,
+  a lane net and ``u_cov._01723_``). The route stage names the spares beside
+  each changed wire, their sites are held clear, and placement and route run
+  again. The third round routed every tie net with no release net routed
+  again.
+
+========================================== =============================
+figure (run r12)                           value
+========================================== =============================
+groups (lattice, second pass)              46 (44, 2)
+spares, tie cells                          690, 46 (736 cells, 95.24 um2)
+registers, worst distance to a group       9,333, 21.95 um
+utilization (own check)                    58.2% before, 58.5% after
+leakage added, inputs tied low             2.07 uW at TT, 15.5 uW at SS
+SLVT share                                 9.8% (5,131 of 52,364 cells)
+========================================== =============================
+
+The SLVT share includes the 92 SLVT spares, and ``make spare-power`` gives
+the leakage. Every register lies within 21.95 um of a group after placement
+and on the final database. The worst is ``u_cov.g_acc[26].g_off.im[23]``,
+beside group g24. The reach check (``scripts/spare_reach.tcl``, ``make
+spare-reach``) fails beyond 25 um.
+
+A spare is named ``spare_g<NN>_<function><n>``. The index n counts per
+function from 0, with an underscore before it where the function ends in a
+digit (``spare_g18_inv0``, ``spare_g18_inv1``, ``spare_g18_nand1``,
+``spare_g18_aoi21_0``, ``spare_g18_flop1``). The INVx1 is ``inv0`` and the
+INVx2 ``inv1``. The tie cell is ``spare_g<NN>_tie`` and drives the net
+``spare_g<NN>_low``. A query for ``spare_g*_ao21_*``, sorted by distance to
+the fix's site, finds the nearest free spare of a function. A spare is free
+while its inputs are on its tie net.
+
+Every spare input, flop D, CLK, SE and SI included, is on its group's tie
+net, and the outputs are open. A spare flop's clock is tied, so the flop is
+no sink of the clock tree and on no scan chain. The stage sets dont_touch on
+spares and ties as its last edit, after the tie connections,
+``global_connect`` and legalizing, because the database refuses to change
+the connections of a dont_touch instance (design review, Release 1.2 change,
+S-3).
+
+A later ECO takes spares in these steps.
+
+#. Clear dont_touch on the spares taken, and leave it on all others.
+#. Move their inputs off the tie net to the function nets.
+#. Connect their outputs in metal.
+#. Join a taken spare flop to a scan chain of its own clock domain in metal.
+   Its scan input comes from a neighbouring chain flop's output and its scan
+   enable from the nearest ``scan_en`` net, and its output goes to that
+   neighbour's old successor.
+#. Write the chain report from the ECO's own database, as ``make
+   spare-chains`` does with ``scripts/chain_report.py``. Lengths read from an
+   older report would shift the wrong length (design review, Release 1.2
+   change, S-4).
+
+``eco/trial.tcl`` is a worked example. It runs on a scratch copy of the 1.2
+database, which is not a release (``make spare-trial``). Separation's busy
+load ``u_sep._08503_`` at (57.6, 71.7) um is 15.3 um from group 18, its
+nearest. The trial took one spare of each function there, 11 in all, and
+routed 28 nets again. No cell moved, and the database raised no error. The
+scratch configuration ``eco/trial.toml`` keeps the base layers, ports, pins,
+pin order and outline frozen against the 1.2 database, and its frozen and
+routing checks passed.
+
+We timed the taken AO21x2 and BUFx4 against the release 1.1 gate and buffer
+at SS, each at the release cell's load from the layout's extraction. The
+release gate and the spare are both AO21x2 in SLVT. The release buffer is a
+BUFx3.
+
+=================================== ======= ========= ===============
+cell                                arc     load (fF) rise, fall (ps)
+=================================== ======= ========= ===============
+``u_sep.eco_busy`` (release 1.1)    A1 to Y 5.88      32.9, 42.5
+``u_sep.eco_busy`` (release 1.1)    A2 to Y 5.88      30.0, 31.3
+``load_slew14556`` (release 1.1)    A to Y  13.56     42.8, 40.2
+``spare_g18_ao21_0``                A1 to Y 5.88      18.3, 28.5
+``spare_g18_ao21_0``                A2 to Y 5.88      17.2, 20.4
+``spare_g18_buf0``                  A to Y  13.56     25.0, 28.7
+=================================== ======= ========= ===============
+
+The spares read faster mainly because their input slews are those of short
+local nets. The release gate's inputs come from the ports over long wires,
+with an input transition of 74 ps at A1. At equal input slew the AO21x2 is
+the same cell, so the fix on record can be made again from spares.

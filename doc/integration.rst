@@ -27,6 +27,15 @@ rerouted nets on M6 and M7, and the models in the ``res_ready`` arcs: its
 setup at SS is about 186 ps in 1.1, where it was 8 ps, because ``res_ready``
 now reaches separation's control. ``views/`` stays the release 1.0 set.
 
+From release 1.2 the block to integrate is the spare database (``make
+spare-layout``, in ``build/flow/results/asap7/aod/spare/``), the tape-out
+hand-off, with its views built by ``make spare-views`` into
+``build/flow/views_spare/`` and committed in ``views_spare/``. The abstract
+equals the 1.1 one, since the tie nets of the spares are routed below M6,
+and the timing models differ from 1.1 only in the last digits of a few
+table indices and values (a clock latency of 236.85 ps at SS against
+236.84 ps). ``views_eco/`` stays the release 1.1 set.
+
 .. list-table::
    :header-rows: 1
 

@@ -37,3 +37,22 @@ aod_eco,setup_slack_ns,0.038434
 aod_eco,synth_cells,39112
 aod_eco,timed_endpoints,49968
 aod_eco,wire_length_um,440786
+aod_spare,bench_beamscan_cycles,4608
+aod_spare,bench_estimate_cycles,13558
+aod_spare,bench_lanes,4
+aod_spare,bench_ndp_start_ns,139141
+aod_spare,bench_result_end_ns,154732
+aod_spare,cell_area_um2,8051.57
+aod_spare,core_area_um2,32006
+aod_spare,die_area_um2,33592.3
+aod_spare,estimate_cycles_at_3_lanes,15094
+aod_spare,excepted_endpoints,21673
+aod_spare,exceptions,27
+aod_spare,hold_slack_ns,0.012077
+aod_spare,max_delays_ns,11.8929
+aod_spare,period_ns,0.892857
+aod_spare,power_mw,93.2188
+aod_spare,setup_slack_ns,0.038437
+aod_spare,synth_cells,39112
+aod_spare,timed_endpoints,49968
+aod_spare,wire_length_um,441621
