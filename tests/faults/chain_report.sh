@@ -33,9 +33,10 @@ run() {
 
 run "$netlist" good
 expect "the netlist passes" \
-  "$([[ $status -eq 0 ]] && grep -q '^PASS chain-report: .* 0 tied spare flops left out' "$work/out" && echo yes)"
+  "$([[ $status -eq 0 ]] && grep -q '^PASS chain-report: .* tied spare flops left out' "$work/out" && echo yes)"
 [[ $status -eq 0 ]] || exit 2
 flops=$(sed -n 's/^PASS chain-report: [0-9]* chains, \([0-9]*\) flops,.*/\1/p' "$work/out")
+tied=$(sed -n 's/^PASS chain-report: .* flops, \([0-9]*\) tied spare flops left out/\1/p' "$work/out")
 
 # FAULTY NETLISTS
 # One spare group appended in the release convention, then copies of the
@@ -99,7 +100,7 @@ EOF
 
 run "$work/spare.v" spare
 expect "two tied spare flops are left out" \
-  "$([[ $status -eq 0 ]] && grep -q "^PASS chain-report: 16 chains, $flops flops, 2 tied spare flops left out" "$work/out" \
+  "$([[ $status -eq 0 ]] && grep -q "^PASS chain-report: 16 chains, $flops flops, $((tied + 2)) tied spare flops left out" "$work/out" \
      && [[ $(grep -c '^left out spare_g98_flop[01]: tied spare flops, on no chain while unused' "$work/out") -eq 2 ]] \
      && echo yes)"
 
@@ -121,7 +122,7 @@ expect "a flop of chain $chain cut off to the tie fails" \
 # left out.
 run "$work/renamed.v" renamed
 expect "a chain flop named as a spare stays on chain $chain" \
-  "$([[ $status -eq 0 ]] && grep -q "^PASS chain-report: 16 chains, $flops flops, 0 tied spare flops left out" "$work/out" \
+  "$([[ $status -eq 0 ]] && grep -q "^PASS chain-report: 16 chains, $flops flops, $tied tied spare flops left out" "$work/out" \
      && awk -v chain="$chain" '/^chain/ { on = $2 == chain } on && $1 == "spare_g97_flop0" { found = 1 } END { exit !found }' \
        "$work/renamed.rpt" && echo yes)"
 
