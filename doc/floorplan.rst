@@ -35,6 +35,11 @@ at RTL freeze they go into ``flow/config.mk`` as ``DIE_AREA`` and
    * - die (2.16 um margin)
      - 213.624 x 153.360 um
 
+The table gives the hook's figures for an earlier netlist. At RTL freeze the
+outline was fixed at a core of 211.68 x 151.20 um in a die of 216.00 x
+155.52 um (52.0% for the netlist of 38,483 cells), which is what
+``flow/config.mk`` holds and every later figure uses.
+
 Coordinates below are in microns from the core's lower-left corner.
 
 Macro plan
