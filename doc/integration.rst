@@ -262,6 +262,13 @@ Firmware bring-up
 4. To change tables or configuration, clear CTRL.enable and wait until
    STATUS shows neither reception, estimation nor a waiting result.
 
+From release 1.3, a CTRL write with bit 1 set clears the drop total in
+STATUS without a reset, and bit 0 of the same write sets or clears enable
+as before. Bit 1 was ignored up to release 1.2, so firmware that sets it in
+its CTRL writes (for example 0xFFFF for enable) now clears the total with
+each of them. Such firmware should write 0x0001 and 0x0000 where it means
+to keep the total.
+
 Scan
 ----
 

@@ -384,7 +384,7 @@ Registers are in the ``clk`` domain and reached only over the ring.
      - CTRL
      - read, write
      - 0x0000
-     - bit 0 enable
+     - bit 0 enable, bit 1 clear of the STATUS drop total (from release 1.3, reads 0)
    * - 0x002
      - CONFIG
      - read, write
@@ -399,15 +399,22 @@ Registers are in the ``clk`` domain and reached only over the ring.
      - STATUS
      - read
      - 0x0000
-     - bit 0 receiving, bit 1 estimating, bit 2 result pending, bits 15:8 dropped NDPs since ``rst_n`` (saturating)
+     - bit 0 receiving, bit 1 estimating, bit 2 result pending, bits 15:8 dropped NDPs since ``rst_n`` or the last clear (saturating at 255)
 
 Unused bits read 0 and are ignored on write.
+
+CTRL bit 1 is a command and is not stored. From release 1.3, a CTRL write
+with bit 1 set clears the drop total in STATUS, and the same write loads
+bit 0 into enable as any other CTRL write does. Bit 1 reads 0, and bits 15:2
+are ignored and read 0. In releases 1.0 to 1.2 bit 1 is ignored like bits
+15:2, and only ``rst_n`` clears the total. The drop count in ``res_flags`` is
+not changed by a clear.
 
 Access rules:
 
 - Reads of the five registers are done. A read or write of any other
   address gives bad address.
-- A write of CTRL is always done.
+- A write of CTRL is always done, with or without bit 1 set.
 - Writes of CONFIG, GROUPS, the calibration table and the steering table are
   done only while CTRL.enable is clear, no NDP is being received and the
   estimator is idle (no estimate running and no result waiting). Otherwise
@@ -431,6 +438,13 @@ Where requests meet
   toward the next result.
 - STATUS read and a drop in the same cycle: the read returns the value from
   before the cycle.
+- Clear of the drop total and a drop in the same cycle (release 1.3): the
+  drop is counted, so the total reads 1 afterwards. A clear of a saturated
+  total gives 0, or 1 with a drop in its cycle.
+- Clear and ``rst_n`` in the same cycle (release 1.3): the reset wins and the
+  total is 0. The access may end as aborted.
+- Clear and a STATUS read cannot meet, because the crossing carries one
+  access at a time.
 - Ring frames while an access is pending: answered busy; polls are answered.
 - SRAM ports: table writes from the ring and reads by the estimator never
   meet, because table writes are refused while the estimator is busy.

@@ -155,11 +155,18 @@ the busy time defined above. After ``rst_n``, separation discards bins up to
 the first start bin. The enable bit is read at the start bin only.
 
 Each counted drop increments the drop count reported in ``res_flags`` and
-the total in the STATUS register (saturating at 255, cleared only by
-``rst_n``). ``res_flags`` counts the drops between the previous result and
-this one, saturating at 127: the count is copied into the result in the
-cycle in which ``res_valid`` rises and restarts from zero, and a drop in that
-same cycle counts toward the next result.
+the total in the STATUS register (saturating at 255). ``res_flags`` counts
+the drops between the previous result and this one, saturating at 127: the
+count is copied into the result in the cycle in which ``res_valid`` rises and
+restarts from zero, and a drop in that same cycle counts toward the next
+result.
+
+The STATUS total is cleared by ``rst_n`` and, from release 1.3, by a CTRL
+write with bit 1 set. Like the ``res_flags`` count at a result, the total
+restarts at the clear with a drop of that same cycle counted, so it then
+reads 1. ``rst_n`` in the cycle of a clear takes precedence and leaves 0. A
+clear does not change the ``res_flags`` count. In releases 1.0 to 1.2 only
+``rst_n`` clears the total.
 
 Separation
 ~~~~~~~~~~

@@ -363,9 +363,10 @@ def estimate(config, cal, stv, store, drops=0):
 # SEQUENCE CHECK
 
 # Release 1.0 discards an NDP whose start bin comes in the cycle in which the result is taken.
-# From release 1.1 on, that start bin begins the NDP.
-RELEASES = ("1.0", "1.1")
-RELEASE = "1.1"
+# From release 1.1 on, that start bin begins the NDP. Release 1.2 has the rules of 1.1, and 1.3
+# adds the clear of the STATUS drop total by CTRL bit 1.
+RELEASES = ("1.0", "1.1", "1.3")
+RELEASE = "1.3"
 
 
 class Take(NamedTuple):
@@ -439,6 +440,31 @@ def run(config, cal, stv, bins, enable=True, takes=(), release=RELEASE):
         results.append(estimate(config, cal, stv, separate(config, waiting[0]), drops))
         results[-1].last_bin = waiting[1]
     return results
+
+
+# STATUS DROP TOTAL
+
+class Cycle(NamedTuple):
+    """What reaches the drop total in one clk cycle."""
+    drop: bool = False
+    clear: bool = False                        # a CTRL write with bit 1 set
+    reset: bool = False
+
+
+def drop_total(cycles, release=RELEASE):
+    """STATUS bits 15:8 after the given clk cycles, from reset."""
+    if release not in RELEASES:
+        raise ValueError(f"release {release}")
+    total = 0
+    for step in cycles:
+        if step.reset:
+            total = 0
+        elif step.clear and release == "1.3":
+            # a drop in the cycle of the clear is counted
+            total = int(step.drop)
+        elif step.drop:
+            total = min(total + 1, 255)
+    return total
 
 
 # FILES

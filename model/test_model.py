@@ -195,6 +195,24 @@ def test_one_bin_ndp_in_the_take_cycle():
         [alone[0], alone[2] + (1 << 57)]
 
 
+def test_drop_total_clear():
+    drop, clear, both, reset = model.Cycle(True), model.Cycle(clear=True), model.Cycle(True, True), model.Cycle(reset=True)
+    quiet = model.Cycle()
+    assert model.drop_total([drop] * 3 + [quiet, clear]) == 0
+    assert model.drop_total([drop] * 3 + [both]) == 1
+    assert model.drop_total([drop, both, drop]) == 2
+    assert model.drop_total([drop] * 300) == 255
+    assert model.drop_total([drop] * 300 + [clear]) == 0
+    assert model.drop_total([drop] * 300 + [both]) == 1
+    assert model.drop_total([drop] * 3 + [model.Cycle(True, True, True)]) == 0
+
+    # before release 1.3 bit 1 is ignored
+    for release in ("1.0", "1.1"):
+        assert model.drop_total([drop] * 3 + [both], release) == 4
+        assert model.drop_total([drop] * 300 + [clear], release) == 255
+        assert model.drop_total([drop, reset, drop], release) == 1
+
+
 def test_power_of_doubled_input():
     config = model.Config(8, 8, 16, 0)
     bins, _ = scenario.plane_wave_ndp(config, [Ray(100.0, 40.0)], np.random.RandomState(11), snr_db=30.0)
