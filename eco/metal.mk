@@ -156,3 +156,10 @@ metal-checks: metal-views metal-chains
 
 metal-ir-feed:
 	$(MAKE) ir-feed ir-feed-faults $(METAL_CHECK_SETTINGS)
+
+# The 1.3 configuration's lock, design and bench checks, for CI
+.PHONY: metal-bench-signoff
+metal-bench-signoff: metal-sources
+	$(SIGNOFF) run $(METAL_CONFIG) --only lock,design,bench --out build/signoff/metal_bench
+
+include scripts/inventory.mk
