@@ -37,6 +37,7 @@ def main():
     parser.add_argument("--wall", type=int, default=3600)
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--lib", action="append", required=True)
+    parser.add_argument("--golden", help="a netlist of the same database in place of the reference")
     args = parser.parse_args()
 
     # The reference is already in FOLDER/in. eqcheck refuses inputs in its own
@@ -51,20 +52,41 @@ def main():
         shutil.rmtree(inputs / "stages", ignore_errors=True)
         shutil.copytree(Path(args.stages).resolve(), inputs / "stages")
 
-    found = (inputs / "ref.found").read_text().split("\n")
-    kinds = {line.split()[0] for line in found if line.strip()}
     constants = ", ".join(f"{name}: {value}" for name, value in (one.split("=") for one in args.constant))
+    libraries = f"liberty_files: {quoted(Path(lib).resolve() for lib in args.lib)}"
 
-    job = [
-        "input_paths:",
-        "  - ['in/ref.v', 'in/ref.v.boxes']",
-        "  - ['in/netlist.v', 'in/ref.v.boxes']",
-        f"verilog_design1_top: '{args.top}'",
-        f"verilog_design2_top: '{args.top}'",
-        f"liberty_files: {quoted(Path(lib).resolve() for lib in args.lib)}",
-        "mode: replace",
-        f"golden_x: {'dont_care' if kinds & OPEN_VALUES else 'free'}",
-        "coarse_cells: true",
+    if args.golden:
+        # Two netlists of one database keep every register name, so they are
+        # compared register by register, and a difference is decided at once.
+        golden = Path(args.golden).read_text()
+        if args.drop_port:
+            golden = drop_ports(golden, args.top, args.drop_port)
+        (inputs / "golden.v").write_text(golden)
+        job = [
+            "input_paths:",
+            "  - 'in/golden.v'",
+            "  - 'in/netlist.v'",
+            f"verilog_design1_top: '{args.top}'",
+            f"verilog_design2_top: '{args.top}'",
+            libraries,
+            "registers: paired",
+            "golden_x: free",
+        ]
+    else:
+        found = (inputs / "ref.found").read_text().split("\n")
+        kinds = {line.split()[0] for line in found if line.strip()}
+        job = [
+            "input_paths:",
+            "  - ['in/ref.v', 'in/ref.v.boxes']",
+            "  - ['in/netlist.v', 'in/ref.v.boxes']",
+            f"verilog_design1_top: '{args.top}'",
+            f"verilog_design2_top: '{args.top}'",
+            libraries,
+            "mode: replace",
+            f"golden_x: {'dont_care' if kinds & OPEN_VALUES else 'free'}",
+            "coarse_cells: true",
+        ]
+    job += [
         f"clock: {quoted(args.clock)}",
         # Several clocks need the rule off, so glitches and crossings are left to the crossing checks
         "control_rule: off",

@@ -30,6 +30,22 @@ define equiv_check
 	grep -m1 'Verdict' $1/equiv.log
 endef
 
+# $(call equiv_pair,FOLDER,GOLDEN,NETLIST,PORTS_TO_DROP) compares two
+# netlists of one database register by register, with scan held as above.
+# FOLDER/verdict.txt gets the verdict word and FOLDER/differs.txt the
+# registers whose next state differs; the call fails only where the check
+# could not run.
+define equiv_pair
+	rm -rf $1
+	mkdir -p $1/in
+	python3 tools/equiv_job.py $1 --top $(TOP) --netlist $3 --golden $2 \
+	    $(addprefix --clock ,$(CLOCKS)) --constant scan_en=0 --constant test_mode=0 \
+	    $(addprefix --drop-port ,$4) $(addprefix --lib ,$(LIBS))
+	cd "$$(realpath $1)" && { $(EQUIV) --config job.yaml > equiv.log 2>&1; [ $$? -le 2 ]; } || { tail -20 $1/equiv.log; exit 1; }
+	sed -n 's/.*Verdict: \([A-Z-]*\).*/\1/p' $1/equiv.log | head -1 > $1/verdict.txt
+	sed -n 's/.*Found difference for PO: \(.*\):data .*/\1/p' $1/equiv.log | sort -u > $1/differs.txt
+endef
+
 # FOUR-STATE RESET SIMULATION
 # $(RESET_SIM) FILE_LIST runs the reset bench from an unknown start.
 RESET_SIM := $(SIM) sim --seed 1 --top reset_x_tb -f
