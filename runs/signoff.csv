@@ -37,6 +37,25 @@ aod_eco,setup_slack_ns,0.038434
 aod_eco,synth_cells,39112
 aod_eco,timed_endpoints,49968
 aod_eco,wire_length_um,440786
+aod_metal,bench_beamscan_cycles,4608
+aod_metal,bench_estimate_cycles,13558
+aod_metal,bench_lanes,4
+aod_metal,bench_ndp_start_ns,139141
+aod_metal,bench_result_end_ns,154732
+aod_metal,cell_area_um2,8051.57
+aod_metal,core_area_um2,32006
+aod_metal,die_area_um2,33592.3
+aod_metal,estimate_cycles_at_3_lanes,15094
+aod_metal,excepted_endpoints,21705
+aod_metal,exceptions,27
+aod_metal,hold_slack_ns,0.012077
+aod_metal,max_delays_ns,11.8929
+aod_metal,period_ns,0.892857
+aod_metal,power_mw,93.219
+aod_metal,setup_slack_ns,0.038437
+aod_metal,synth_cells,38631
+aod_metal,timed_endpoints,49968
+aod_metal,wire_length_um,442206
 aod_spare,bench_beamscan_cycles,4608
 aod_spare,bench_estimate_cycles,13558
 aod_spare,bench_lanes,4
