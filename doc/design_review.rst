@@ -282,3 +282,37 @@ the reserved tracks and trunks with the 1,450 obstructions kept, fill outside
 the frozen counts, area, SLVT share, leakage, the registers of the
 pass-through fence, or the time that the release 1.2 configuration adds to
 ``make signoff``.
+
+Release 1.3 change
+------------------
+
+Release 1.3 lets firmware clear the STATUS drop total with a CTRL write of
+bit 1, made as a metal-only ECO from the release 1.2 spares. A reading of
+the plan against the requirements, the released RTL and ECO scripts, the run
+records and the sign-off notes on frozen layouts found the cases M-1 to M-3,
+and the plan was fixed for each. Figures are from run r14.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - M-1
+     - high
+     - ``acc_req`` can be high in the first cycle of a clk-domain reset, because ``armed`` clears one edge later. With a drop in that cycle, a bit 0 of ``clear ? drop : next`` loads 1 where the RTL resets the total to 0, and a STATUS read after a one-cycle reset gives 0x0100.
+     - Bit 0 is ``(clear & !rst) ? drop : next``, so the reset keeps its priority over the clear, at the same cell count (a NOR2 of the inverted clear and the reset).
+     - Equivalence of the ECO netlist with the 1.3 RTL (``make metal-equiv`` and sign-off ``equiv``, run r14). The bench case test=clear with ``rst_n`` falling next to a clear in a run of drops gives a total of 0, but ``rst_n`` of 40 ns holds the reset for several cycles, so the bench alone cannot tell which of the two wins in that one cycle; the proof does.
+   * - M-2
+     - medium
+     - In release 1.2 the first tie route rerouted 41 release nets, a clock leaf among them, and only moving spares cured it. In 1.3 no cell may move, so a disturbed neighbour would fail ``nets_rerouted`` with no remedy left.
+     - Every net outside the change is held and its wire and via shapes compared after the route. A disturbed neighbour makes the route stage list the spares beside it, which the next round passes over for the next-nearest free spare of each function. Routing the changed nets with all others fixed and bringing back only their wiring remains the second remedy; it was not needed.
+     - The route stage's comparison of 56,280 held nets (none changed in the first round), and sign-off ``frozen`` (``base_layers``, placement, clock tree) and ``goals`` (``nets_rerouted`` at most 31) of ``signoff/aod_metal.toml`` (run r14)
+   * - M-3
+     - medium
+     - ``make signoff`` from a clean clone took 60, 133 and about 210 minutes for one, two and three levels, about 75 minutes a level, so four levels would leave no room for a release run in a session that must land within six hours.
+     - Wall time and peak memory of each whole run and own script measured first; whole runs side by side within the measured memory, own scripts in parallel, each level started as soon as its database exists, and ``RELEASE=1`` giving every whole run ``--release``.
+     - The measurement in the r14 record and the four-level release run of release 1.3 (r15), with its exit status and time per step

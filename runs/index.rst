@@ -163,14 +163,25 @@ fill and macros.
      - 0
      - 52,351
      - 8,051.6
+   * - r14 release 1.3 metal-only ECO (sign-off of ``aod_metal``)
+     - routed, GDS, views
+     - 0 (+38.4)
+     - 0
+     - +12.1 (FF, both modes)
+     - 0
+     - 0
+     - 52,351
+     - 8,051.6
 
 Records: ``r01_trial_three_lanes.rst``, ``r02_four_lanes_scan.rst``,
 ``r03_routing.rst``, ``r04_first_signoff.rst``, ``r05_signoff_pass.rst``,
 ``r06_clock_trunks.rst``, ``r07_frozen_rtl.rst``, ``r08_closure.rst``,
-``r09_release.rst``, ``r10_eco.rst``, ``r11_release.rst``, ``r12_spare.rst``, ``r13_release.rst`` and, for the testbench,
+``r09_release.rst``, ``r10_eco.rst``, ``r11_release.rst``, ``r12_spare.rst``, ``r13_release.rst``, ``r14_metal.rst`` and, for the
+testbench,
 ``b01_mutants.rst``. From r03 on the slacks come from extracted parasitics:
 the flow's final report, or the sign-off run where the row says so.
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run
 of each configuration (``aod`` from r08, ``aod_eco`` from r10, ``aod_spare``
-from r12).
-``aod_routed.png`` is the routed layout of r08, which r09 released.
+from r12, ``aod_metal`` from r14).
+``aod_routed.png`` is the routed layout of r08, which r09 released;
+``r14_metal_region.png`` the region of the release 1.3 ECO (r14).
