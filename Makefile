@@ -153,35 +153,26 @@ floorplan-check: place
 	CHECK_DESIGN=$(PLACED_DEF) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	scripts/test_check_floorplan.sh $(PLACED_DEF)
 
-# From a clean checkout to GDS for release 1.0, the release 1.1 ECO on it
-# and the release 1.2 spare ECO on that; then on each database the project's
-# own scripts, the router's check of the reserved tracks, the whole sign-off
-# run and the drop at the M9 pins with the power that the run wrote. The own
-# scripts run beside the three sign-off runs, which go one at a time for
-# their memory. A failing script stops nothing, but fails the target.
+# From a clean checkout to GDS for every release level (1.0, the 1.1 ECO on
+# it, the 1.2 spares on that and the 1.3 metal ECO on those); then on each
+# database the project's own scripts, the router's check of the reserved
+# tracks, the whole sign-off run and the drop at the M9 pins with the power
+# that the run wrote. Steps run side by side, each once what it needs is
+# built (signoff/release.mk). RELEASE=1 makes every whole run a release run.
+# A failing step stops nothing, but fails the target; TIMES_DIR keeps each
+# step's log and times.
 FINAL_NETLIST ?= build/flow/results/asap7/$(TOP)/base/6_final.v
-OWN_CHECKS_LOG := build/own_checks.log
-signoff: views eco-views spare-views eco-synth
-	@mkdir -p build; \
-	  ( $(MAKE) -k own-checks > $(OWN_CHECKS_LOG) 2>&1 ) & own=$$!; \
-	  status=0; \
-	  $(SIGNOFF) run $(CONFIG) || status=1; \
-	  $(MAKE) ir-feed ir-feed-faults || status=1; \
-	  $(SIGNOFF) run $(ECO_CONFIG) || status=1; \
-	  $(MAKE) eco-ir-feed || status=1; \
-	  $(SIGNOFF) run $(SPARE_CONFIG) || status=1; \
-	  $(MAKE) spare-ir-feed || status=1; \
-	  wait $$own || status=1; \
-	  grep -E '^(PASS|FAIL|ok|make.*Error)' $(OWN_CHECKS_LOG); \
-	  exit $$status
+signoff:
+	@rm -rf $(TIMES_DIR) && mkdir -p $(TIMES_DIR)
+	-+$(MAKE) --no-print-directory -k -j $(RELEASE_JOBS) release-steps
+	@$(call release_verdict,$(RELEASE_STEPS))
 
+# The own scripts of every level alone, without the whole runs and the drops
 .PHONY: own-checks
 own-checks:
-	$(MAKE) -k checks checks-faults reserved-drc handoff-check model-check abstract-check views-repeat views-faults \
-	  SCAN_NETLIST=$(FINAL_NETLIST) SLVT_NETLIST=$(FINAL_NETLIST); status=$$?; \
-	  $(MAKE) -k eco-checks eco-equiv eco-equiv-faults eco-bench-faults || status=1; \
-	  $(MAKE) -k spare-checks || status=1; \
-	  exit $$status
+	@rm -rf $(TIMES_DIR) && mkdir -p $(TIMES_DIR)
+	-+$(MAKE) --no-print-directory -k -j $(RELEASE_JOBS) release-own-checks
+	@$(call release_verdict,$(OWN_CHECK_STEPS))
 
 # The patched RTL and testbench of the ECO, and the patched test's fault test
 eco-bench-signoff: eco-sources
@@ -192,7 +183,7 @@ spare-design-signoff: eco-sources
 	$(SIGNOFF) run $(SPARE_CONFIG) --only lock,design --out build/signoff/spare_design
 
 # What CI runs
-check: model bench eco-bench-signoff eco-bench-faults spare-design-signoff lanes lanes-faults synth equiv place equiv-place early crossings floorplan-check reset-x reset-x-faults slvt-share slvt-share-faults
+check: model bench eco-bench-signoff eco-bench-faults spare-design-signoff metal-bench-signoff metal-bench-faults lanes lanes-faults synth equiv place equiv-place early crossings floorplan-check reset-x reset-x-faults slvt-share slvt-share-faults
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) build/signoff
@@ -206,3 +197,5 @@ include tools/mutant.mk
 include tests/mutants/mutants.mk
 include eco/eco.mk
 include eco/spare.mk
+include eco/metal.mk
+include signoff/release.mk

@@ -154,8 +154,10 @@ eco-equiv-release: RTL_FILES = $(ECO_RTL_FILES)
 eco-equiv-release: $(RELEASE_RESULTS)/6_final.odb $(ECO_SYNTH_DIR)/$(TOP).v
 	$(call equiv_check,$(ECO_WORK)/equiv_fault,$(RELEASE_RESULTS)/6_final.v,$(ECO_SYNTH_DIR)/stages,scan_out)
 
-eco-equiv-faults:
-	@if $(MAKE) --no-print-directory eco-equiv-release > $(ECO_WORK)/equiv_fault.log 2>&1; then \
+# The patched RTL's netlist is brought up to date here, so that the inner
+# make leaves its stamps alone while other steps run.
+eco-equiv-faults: $(ECO_SYNTH_DIR)/$(TOP).v
+	@if $(MAKE) --no-print-directory eco-equiv-release -o $(ECO_SYNTH_DIR)/$(TOP).v > $(ECO_WORK)/equiv_fault.log 2>&1; then \
 	  echo "FAIL eco-equiv-faults: the release netlist passed as the patched RTL"; exit 1; fi
 	@$(call equiv_refused,$(ECO_WORK)/equiv_fault) \
 	  || { echo "FAIL eco-equiv-faults: no verdict, see $(ECO_WORK)/equiv_fault.log"; exit 1; }

@@ -1,0 +1,183 @@
+# RUN SETTINGS
+TIMES_DIR ?= build/times
+RELEASE ?=
+RELEASE_JOBS ?= 8
+WHOLE_JOBS ?= 4
+WHOLE_SLOTS ?= 2
+SCAN_LANES ?= 2
+
+# A step's make is named through STEP_MAKE, not $(MAKE) itself, so that
+# make -n prints the step instead of running it. Each step runs its targets
+# one at a time.
+STEP_MAKE = $(MAKE) --no-print-directory -j1
+POOLED_MAKE = $(MAKE) --no-print-directory
+STEP_TIME = scripts/step_time.py $(TIMES_DIR)
+
+# LEVELS
+# The configuration, the steps that build the database and then its views,
+# and the settings that point the own scripts at the database.
+RELEASE_LEVELS := aod eco spare
+aod_config = $(CONFIG)
+aod_database := build-layout
+aod_ready := build-views
+aod_settings = SCAN_NETLIST=$(FINAL_NETLIST) SLVT_NETLIST=$(FINAL_NETLIST)
+eco_config = $(ECO_CONFIG)
+eco_database := build-eco-layout build-eco-synth
+eco_ready := build-eco-views build-eco-synth
+eco_settings = $(ECO_CHECK_SETTINGS)
+spare_config = $(SPARE_CONFIG)
+spare_database := build-spare-layout build-eco-synth
+spare_ready := build-spare-views build-eco-synth
+spare_settings = $(SPARE_CHECK_SETTINGS)
+
+# Release 1.3 joins once eco/metal.mk, included ahead of this file, names
+# its configuration.
+ifdef METAL_CONFIG
+RELEASE_LEVELS += metal
+metal_config = $(METAL_CONFIG)
+metal_ready := build-metal-views build-metal-synth
+endif
+
+# STEPS
+# A build step that fails stops the steps after it. A check step records
+# its exit status in steps.tsv and lets the others go on; the verdict of
+# make signoff reads them all.
+# $(call build_step,NAME,AFTER,TARGET...)
+define build_step
+RELEASE_STEPS += $(1)
+.PHONY: release/$(1)
+release/$(1): $(addprefix release/,$(2))
+	@$$(STEP_TIME) $(1) $$(STEP_MAKE) $(3) > $$(TIMES_DIR)/$(1).log 2>&1 || { tail -20 $$(TIMES_DIR)/$(1).log; exit 1; }
+endef
+
+# $(call check_step,NAME,AFTER,COMMAND)
+define check_step
+RELEASE_STEPS += $(1)
+.PHONY: release/$(1)
+release/$(1): $(addprefix release/,$(2))
+	-@$$(STEP_TIME) $(1) $(strip $(3)) > $$(TIMES_DIR)/$(1).log 2>&1
+endef
+
+# BUILDS
+# The ECO stages and the synthesis of the patched RTL keep content stamps,
+# which two makes must not weigh at once. So each ECO level's layout waits
+# for the one below, and the views of a level take its layout as done.
+$(eval $(call build_step,build-layout,,layout))
+$(eval $(call build_step,build-views,build-layout,views -o layout))
+$(eval $(call build_step,build-eco-synth,,eco-synth))
+$(eval $(call build_step,build-eco-layout,build-layout,eco-layout))
+$(eval $(call build_step,build-eco-views,build-eco-layout,eco-views -o eco-layout))
+$(eval $(call build_step,build-spare-layout,build-eco-layout,spare-layout))
+$(eval $(call build_step,build-spare-views,build-spare-layout,spare-views -o spare-layout))
+ifdef METAL_CONFIG
+$(eval $(call build_step,build-metal-synth,build-eco-synth,metal-synth))
+$(eval $(call build_step,build-metal-views,build-spare-layout,metal-views))
+endif
+
+# $(call in_lanes,COUNT,STEPS) lets at most COUNT of the steps run at once:
+# each waits for the step COUNT places before it.
+lane_padding = $(wordlist 1,$(1),- - - - - - - -)
+in_lanes = $(foreach index,$(shell seq $(words $(2))),$(if $(filter-out -,$(word $(index),$(call lane_padding,$(1)) $(2))),\
+  $(eval release/$(word $(index),$(2)): | release/$(word $(index),$(call lane_padding,$(1)) $(2)))))
+
+# WHOLE RUNS
+# A whole run at -j 4 kept its four cores busy for 91 to 103 minutes and
+# peaked at 13 to 15 GB, two side by side at 23 GB. So two run at once,
+# beside the own scripts.
+$(foreach level,$(RELEASE_LEVELS),$(eval $(call check_step,whole-$(level),$($(level)_ready),\
+  $$(SIGNOFF) run $$($(level)_config) -j $$(WHOLE_JOBS) $$(if $$(RELEASE),--release))))
+$(call in_lanes,$(WHOLE_SLOTS),$(addprefix whole-,$(RELEASE_LEVELS)))
+
+# OWN SCRIPTS
+# The same set on each level, each script a step of its own. A step that
+# needs another's output follows it, and its make takes that target as done
+# (-o), as it does the database and views that the build steps made.
+OWN_STEPS := scan-shift reset-x slvt-share utilization clock-spread layout-rules layout-probe \
+  scan-shift-faults reset-x-faults slvt-share-faults utilization-faults clock-spread-faults layout-rules-faults \
+  reserved-drc handoff-check model-check abstract-check views-repeat handoff-check-faults model-check-faults \
+  ir-feed-faults
+eco_steps := eco-equiv eco-equiv-faults eco-bench-faults
+spare_steps := spare-chains spare-reach spare-reach-faults spare-chains-faults
+
+after.scan-shift-faults := scan-shift
+after.utilization-faults := layout-probe
+after.clock-spread-faults := layout-probe
+after.layout-rules-faults := layout-probe
+after.spare.scan-shift := spare-chains
+
+done.scan-shift-faults := scan-shift
+done.utilization-faults := layout-probe
+done.clock-spread-faults := layout-probe
+done.layout-rules-faults := layout-probe
+done.reserved-drc := layout
+VIEWS_STEPS := handoff-check model-check abstract-check views-repeat handoff-check-faults model-check-faults
+$(foreach step,$(VIEWS_STEPS),$(eval done.$(step) := views-build))
+done.eco-equiv = $(ECO_RESULTS)/6_final.odb $(ECO_SYNTH_DIR)/$(TOP).v
+done.eco-equiv-faults = $(ECO_SYNTH_DIR)/$(TOP).v
+done.eco-bench-faults = $(ECO_BUILD)/sources.done
+done.spare-chains := spare-layout
+
+# $(call step_name,LEVEL,TARGET) is TARGET where it already starts with the level.
+step_name = $(if $(filter $(1)-%,$(2)),$(2),$(1)-$(2))
+
+define own_step
+$(call check_step,$(call step_name,$(1),$(2)),\
+  $(if $(filter $(VIEWS_STEPS),$(2)),$($(1)_ready),$($(1)_database)) \
+  $(foreach after,$(after.$(2)) $(after.$(1).$(2)),$(call step_name,$(1),$(after))),\
+  $$(STEP_MAKE) $(2) $(addprefix -o ,$(done.$(2))) $$($(1)_settings))
+endef
+$(foreach level,aod eco spare,$(foreach step,$(OWN_STEPS) $($(level)_steps),$(eval $(call own_step,$(level),$(step)))))
+
+# Release 1.3's own scripts stand as one step, in the set that eco/metal.mk
+# gives them, and share the free jobs. Its proofs and the patched bench's
+# fault test are steps of their own, as those of release 1.1 are.
+ifdef METAL_CONFIG
+$(eval $(call check_step,metal-checks,$(metal_ready),\
+  $$(POOLED_MAKE) -k metal-checks -o metal-views -o metal-layout))
+$(eval $(call check_step,metal-equiv,$(metal_ready),\
+  $$(STEP_MAKE) metal-equiv -o $$(METAL_RESULTS)/6_final.odb -o $$(METAL_SYNTH_DIR)/$$(TOP).v))
+$(eval $(call check_step,metal-equiv-faults,metal-equiv,$$(STEP_MAKE) metal-equiv-faults -o $$(METAL_WORK)/equiv.pass))
+$(eval $(call check_step,metal-bench-faults,$(metal_ready),$$(STEP_MAKE) metal-bench-faults -o $$(METAL_BUILD)/sources.done))
+endif
+
+# SCAN BUILDS
+# A scan build took 25 to 30 minutes on one core and held 9 GB. Two at a
+# time, with two whole runs, kept the machine under 40 GB. Release 1.3's
+# own scripts build theirs one after the other.
+SCAN_STEPS := $(foreach level,aod eco spare,$(level)-scan-shift) $(if $(METAL_CONFIG),metal-checks) \
+  $(foreach level,aod eco spare,$(level)-scan-shift-faults)
+$(call in_lanes,$(SCAN_LANES),$(SCAN_STEPS))
+
+# DROP AT THE M9 PINS
+# With the power of each instance that the level's whole run wrote
+$(foreach level,aod eco spare,$(eval $(call check_step,$(level)-ir-feed,whole-$(level),\
+  $$(STEP_MAKE) ir-feed $$($(level)_settings))))
+ifdef METAL_CONFIG
+$(eval $(call check_step,metal-ir-feed,whole-metal,$$(STEP_MAKE) metal-ir-feed))
+endif
+
+OWN_CHECK_STEPS = $(filter-out whole-% %-ir-feed,$(RELEASE_STEPS))
+
+.PHONY: release-steps release-own-checks
+release-steps: $(addprefix release/,$(RELEASE_STEPS))
+release-own-checks: $(addprefix release/,$(OWN_CHECK_STEPS))
+
+# VERDICT
+# $(call release_verdict,STEPS) prints every step's verdict lines and the
+# table of times, then a FAIL line for each step that failed or never ran.
+define release_verdict
+for step in $(1); do \
+  [ -f $(TIMES_DIR)/$$step.log ] && grep -E '^(PASS|FAIL|ERROR|ok|SIGNOFF) ' $(TIMES_DIR)/$$step.log; \
+done; \
+echo; \
+awk -F'\t' 'BEGIN { printf "%-28s %-8s %8s %8s %s\n", "step", "start", "minutes", "peak GB", "status" } \
+  { printf "%-28s %-8s %8.1f %8.1f %s\n", $$1, substr($$2, 12), $$4 / 60, $$6 / 1024, $$7 }' $(TIMES_DIR)/steps.tsv; \
+status=0; \
+for step in $(1); do \
+  exit_status=$$(awk -F'\t' -v step=$$step '$$1 == step { print $$7 }' $(TIMES_DIR)/steps.tsv 2>/dev/null); \
+  if [ -z "$$exit_status" ]; then echo "FAIL $$step: did not run"; status=1; \
+  elif [ "$$exit_status" != 0 ]; then echo "FAIL $$step: exit status $$exit_status, see $(TIMES_DIR)/$$step.log"; status=1; fi; \
+done; \
+exit $$status
+endef
+
