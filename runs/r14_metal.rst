@@ -290,6 +290,20 @@ NOR2 32.9, AOI21 34.7, OA21 35.0, AO21 34.2 (from ``cfg_groups[2]``), NAND2
 not a failure, because taking spares is what empties a neighbourhood. BUF,
 OAI21, XOR2, AOI22 and the flops are untouched, and all are within 25 um.
 
+CI
+--
+
+``make check`` adds ``signoff run signoff/aod_metal.toml --only
+lock,design,bench`` (73 s, 17 of 17 bench items) and ``make
+metal-bench-faults``. ``.ci/run`` on a clean clone of commit 3c9ba70, with
+an empty home folder and nothing else running on the machine, passed in
+26 minutes (1,571 s). That is over the 20-minute aim. The time goes to the
+sign-off command's early checks on the placed design (509 s, its SDC and
+constrained checks), the bench with mutants and coverage (456 s of
+mutants), the crossings check (131 s), the three patched benches (about
+2.5 minutes, 1.3's among them) and synthesis, placement and the two proofs
+(about 4 minutes). The 1.3 additions cost about 1.5 minutes.
+
 Rebuild of the earlier releases
 -------------------------------
 
@@ -304,6 +318,82 @@ of the two wrote the file last depends on make's view of the dates. Without
 that line they have the sha256 of r10 and r12 (ea8cec17f4c2... and
 1ab53a2f821f...).
 
+Time and memory of make signoff (M-3)
+-------------------------------------
+
+Each whole run and each own script of the three existing levels was run
+under ``scripts/step_time.py``, which wraps ``/usr/bin/time -v`` and also samples the summed resident memory of
+the whole process tree every two seconds. All ran on the shared machine,
+the own scripts 3 to 6 at once, beside the 1.3 work; the arrangement of each
+is in ``build/times_m3/summary.txt``. ``/usr/bin/time -v`` of the two whole
+runs started side by side:
+
+.. code-block:: text
+
+   Command being timed: "signoff run signoff/aod_eco.toml -j 4"
+   Percent of CPU this job got: 398%
+   Elapsed (wall clock) time (h:mm:ss or m:ss): 1:32:57
+   Maximum resident set size (kbytes): 6905172
+   Command being timed: "signoff run signoff/aod_spare.toml -j 4"
+   Percent of CPU this job got: 405%
+   Elapsed (wall clock) time (h:mm:ss or m:ss): 1:31:12
+   Maximum resident set size (kbytes): 7261264
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - wall time
+     - peak memory of the tree
+   * - whole run, ``-j 4`` (1.0 alone; 1.1 and 1.2 side by side; 1.3)
+     - 103, 93, 91 and 102 min
+     - 14.9, 13.1, 13.3 and 14.1 GB (two side by side: 23 GB)
+   * - scan shift and its fault test, each a netlist build
+     - 23 to 31 min
+     - 9.3 GB
+   * - drop at the M9 straps, its fault test
+     - 4 min, 19 to 26 min
+     - 1.4 GB
+   * - repeat build of the views
+     - 11 to 19 min
+     - 1.6 GB
+   * - hand-off SDC check and its fault test
+     - 5 to 9 min, 4 to 7 min
+     - 5.5 GB
+   * - 1.1 equivalence fault test (ends undecided by itself)
+     - 15 to 23 min
+     - 1.3 GB
+   * - 1.3 own scripts as one step, 1.3 drop with fault test
+     - 63 min, 16 min
+     - 9.6 GB, 1.4 GB
+   * - every other own script and fault test
+     - under 7 min each
+     - under 3 GB
+   * - views of a level, synthesis, release 1.0 layout
+     - 15 to 24 min, 0.2 min, 5.3 min
+     - 1.6 GB
+
+The whole runs are CPU-bound (about 380 CPU-minutes each) and set the
+length. ``make signoff`` is now a set of timed steps in
+``signoff/release.mk`` run by ``make -k -j 8``: each level's database,
+views and synthesis are built as soon as the level below exists, each
+whole run starts once its views exist, at most two at a time (two took
+23 GB), the own scripts run in parallel with at most two netlist scan
+builds at a time (9 GB each), each drop follows its level's whole run, and
+``RELEASE=1`` gives every whole run ``--release``. The 1.1 equivalence
+fault test was left without a time bound: it ends undecided by itself in
+15 to 23 minutes, off the critical path. Each run leaves the step table in
+``build/times/steps.tsv`` and prints it.
+
+A schedule of the step graph with the measured times gives 232 minutes
+(3.9 hours) for four levels from a clean clone: about 21 minutes to the
+first views, two pairs of whole runs of about 100 minutes each, and the
+1.3 drop. The own scripts end within about 145 minutes. A session must
+land within six hours and the record and release commit take about 20
+minutes, so a release run can start at the latest 1 hour 45 minutes into a
+session, and should start within the first 1 hour 30 minutes. Not yet
+measured: the four-level run itself, which is the release run r15.
+
 What failed on the way
 ----------------------
 
@@ -313,7 +403,7 @@ What failed on the way
 - A measurement run of the release 1.0 configuration failed its
   ``rebuilt`` check, because an own script rebuilt ``build/flow/views`` at
   the same time; the reorganized ``make signoff`` takes the views as built
-  (M3 below).
+  (time and memory above).
 - Survivor 100's proof attempts ended undecided.
 
 Not run in r14: the release run of 1.3 (r15), which must come from a clean
