@@ -23,7 +23,11 @@ cp "$work/layout_probe.v" "$results/1_2_yosys.v"
 cp "$work/layout_probe.sdc" "$results/1_2_yosys.sdc"
 
 # FLOW
-make --no-print-directory -f "$flow_home/Makefile" DESIGN_CONFIG="$PWD/tests/faults/layout_probe.mk" \
+# The flow writes some files as side products of a step and has no rule for
+# them, so it runs one step at a time (-j 1) whatever jobs a calling make
+# allows: under a parallel make its next step looked for 2_1_floorplan.sdc
+# before the floorplan had written it.
+make --no-print-directory -j 1 -f "$flow_home/Makefile" DESIGN_CONFIG="$PWD/tests/faults/layout_probe.mk" \
   WORK_HOME="$work" PROBE_WORK="$work" OPENROAD_EXE="$PNR_EXE" NUM_CORES=2 \
   -o "$results/1_2_yosys.v" -o "$results/1_2_yosys.sdc" "$results/6_final.def" > "$work/flow.log" 2>&1
 status=$?
