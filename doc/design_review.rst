@@ -315,4 +315,4 @@ and the plan was fixed for each. Figures are from run r14.
      - medium
      - ``make signoff`` from a clean clone took 60, 133 and about 210 minutes for one, two and three levels, about 75 minutes a level, so four levels would leave no room for a release run in a session that must land within six hours.
      - Wall time and peak memory of each whole run and own script measured first; whole runs side by side within the measured memory, own scripts in parallel, each level started as soon as its database exists, and ``RELEASE=1`` giving every whole run ``--release``.
-     - The measurement in the r14 record and the four-level release run of release 1.3 (r15), with its exit status and time per step
+     - The measurement in the r14 record, and the four-level release run of release 1.3 (r15): ``make signoff RELEASE=1`` from a clean clone, exit status 0 in 212 minutes, time per step in the r15 record

@@ -172,11 +172,20 @@ fill and macros.
      - 0
      - 52,351
      - 8,051.6
+   * - r15 release 1.3 (four release runs in ``make signoff RELEASE=1``, same databases as r08, r10, r12 and r14)
+     - routed, GDS, views
+     - 0 (+38.4)
+     - 0
+     - +12.1 (FF, both modes)
+     - 0
+     - 0
+     - 52,351
+     - 8,051.6
 
 Records: ``r01_trial_three_lanes.rst``, ``r02_four_lanes_scan.rst``,
 ``r03_routing.rst``, ``r04_first_signoff.rst``, ``r05_signoff_pass.rst``,
 ``r06_clock_trunks.rst``, ``r07_frozen_rtl.rst``, ``r08_closure.rst``,
-``r09_release.rst``, ``r10_eco.rst``, ``r11_release.rst``, ``r12_spare.rst``, ``r13_release.rst``, ``r14_metal.rst`` and, for the
+``r09_release.rst``, ``r10_eco.rst``, ``r11_release.rst``, ``r12_spare.rst``, ``r13_release.rst``, ``r14_metal.rst``, ``r15_release.rst`` and, for the
 testbench,
 ``b01_mutants.rst``. From r03 on the slacks come from extracted parasitics:
 the flow's final report, or the sign-off run where the row says so.
