@@ -198,4 +198,5 @@ include tests/mutants/mutants.mk
 include eco/eco.mk
 include eco/spare.mk
 include eco/metal.mk
+include fast/fast.mk
 include signoff/release.mk

@@ -11,17 +11,22 @@ FLOW_WORK ?= $(FLOW_PROJECT)/build/flow
 FLOW_NETLIST ?= $(FLOW_PROJECT)/build/synth/aod.v
 FLOW_SDC ?= $(firstword $(wildcard $(FLOW_PROJECT)/constraints/aod_flow.sdc $(FLOW_PROJECT)/constraints/aod_func.sdc))
 NUM_CORES ?= 4
+FLOW_VARIANT ?= base
+FLOW_CONFIG ?= $(FLOW_DIR)/config.mk
+FLOW_FUNC_SDC ?= $(FLOW_PROJECT)/constraints/aod_func.sdc
+FLOW_PICTURES ?= $(FLOW_WORK)
+FLOW_PLACE_TIMING ?= $(FLOW_WORK)/3_4_place_timing.txt
 
-FLOW_RESULTS = $(FLOW_WORK)/results/asap7/aod/base
-FLOW_LOGS = $(FLOW_WORK)/logs/asap7/aod/base
-FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/aod/base
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/aod/$(FLOW_VARIANT)
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/aod/$(FLOW_VARIANT)
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/aod/$(FLOW_VARIANT)
 FLOW_PLATFORM = $(FLOW_WORK)/platform/asap7
-FLOW_STAMPS = $(FLOW_WORK)/stamps
+FLOW_STAMPS ?= $(FLOW_WORK)/stamps
 
 # Synthesis happens outside the flow: make takes the netlist and SDC copies
 # as old, so that it never tries to make them itself.
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(FLOW_DIR)/config.mk WORK_HOME=$(FLOW_WORK) \
+  DESIGN_CONFIG=$(FLOW_CONFIG) FLOW_VARIANT=$(FLOW_VARIANT) WORK_HOME=$(FLOW_WORK) \
   OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(NUM_CORES) \
   SYNTH_NETLIST_FILES=$(FLOW_NETLIST) FLOW_SDC=$(FLOW_SDC) \
   -o $(FLOW_RESULTS)/1_2_yosys.v -o $(FLOW_RESULTS)/1_2_yosys.sdc
@@ -60,21 +65,21 @@ $(FLOW_STAMPS)/$(1): $(2)
 FLOW_STAGE_STAMPS += $(FLOW_STAMPS)/$(1)
 endef
 
-$(eval $(call flow_stage,1_synth,$(FLOW_DIR)/constraints.tcl $(FLOW_DIR)/checks.tcl))
+$(eval $(call flow_stage,1_synth,$(FLOW_DIR)/constraints.tcl $(FLOW_DIR)/checks.tcl $(FLOW_MORE_1_synth)))
 $(eval $(call flow_stage,2_1_floorplan,$(FLOW_DIR)/config.mk $(FLOW_DIR)/platform.py $(FLOW_DIR)/plan.tcl \
-  $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/scan_swap.tcl))
+  $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/pins.tcl $(FLOW_DIR)/scan_swap.tcl $(FLOW_MORE_2_1_floorplan)))
 $(eval $(call flow_stage,2_2_floorplan_macro,$(FLOW_DIR)/macros.tcl $(FLOW_DIR)/macro_checks.tcl $(FLOW_DIR)/checks.tcl \
-  $(FLOW_DIR)/tracks.tcl))
-$(eval $(call flow_stage,2_3_floorplan_tapcell,$(FLOW_DIR)/taps.tcl))
-$(eval $(call flow_stage,2_4_floorplan_pdn,$(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/reserve.tcl $(FLOW_DIR)/strap_vias.tcl))
-$(eval $(call flow_stage,3_1_place_gp_skip_io,$(FLOW_DIR)/scan_stitch.tcl))
-$(eval $(call flow_stage,3_3_place_gp,$(FLOW_DIR)/place.tcl))
-$(eval $(call flow_stage,3_4_place_resized,$(FLOW_DIR)/padding.tcl))
+  $(FLOW_DIR)/tracks.tcl $(FLOW_MORE_2_2_floorplan_macro)))
+$(eval $(call flow_stage,2_3_floorplan_tapcell,$(FLOW_DIR)/taps.tcl $(FLOW_MORE_2_3_floorplan_tapcell)))
+$(eval $(call flow_stage,2_4_floorplan_pdn,$(FLOW_DIR)/pdn.tcl $(FLOW_DIR)/reserve.tcl $(FLOW_DIR)/strap_vias.tcl $(FLOW_MORE_2_4_floorplan_pdn)))
+$(eval $(call flow_stage,3_1_place_gp_skip_io,$(FLOW_DIR)/scan_stitch.tcl $(FLOW_MORE_3_1_place_gp_skip_io)))
+$(eval $(call flow_stage,3_3_place_gp,$(FLOW_DIR)/place.tcl $(FLOW_MORE_3_3_place_gp)))
+$(eval $(call flow_stage,3_4_place_resized,$(FLOW_DIR)/padding.tcl $(FLOW_MORE_3_4_place_resized)))
 $(eval $(call flow_stage,4_1_cts,$(FLOW_DIR)/clock_pre.tcl $(FLOW_DIR)/clock_post.tcl $(FLOW_DIR)/clock_nets.tcl \
-  $(CLOCK_LEAF_TCL) $(CLOCK_TRUNK_TCL)))
-$(eval $(call flow_stage,5_1_grt,$(FLOW_DIR)/route_pre.tcl $(FLOW_DIR)/route_checks.tcl $(FLOW_DIR)/routing.tcl))
-$(eval $(call flow_stage,5_2_route,$(FLOW_DIR)/wire_checks.tcl))
-$(eval $(call flow_stage,6_report,$(FLOW_DIR)/final_report.tcl,$(FLOW_LOGS)/6_report.log))
+  $(CLOCK_LEAF_TCL) $(CLOCK_TRUNK_TCL) $(FLOW_MORE_4_1_cts)))
+$(eval $(call flow_stage,5_1_grt,$(FLOW_DIR)/route_pre.tcl $(FLOW_DIR)/route_checks.tcl $(FLOW_DIR)/routing.tcl $(FLOW_MORE_5_1_grt)))
+$(eval $(call flow_stage,5_2_route,$(FLOW_DIR)/wire_checks.tcl $(FLOW_MORE_5_2_route)))
+$(eval $(call flow_stage,6_report,$(FLOW_DIR)/final_report.tcl $(FLOW_MORE_6_report),$(FLOW_LOGS)/6_report.log))
 
 FLOW_INPUTS = $(FLOW_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_2_yosys.sdc $(FLOW_PLATFORM)/setRC.tcl $(FLOW_STAGE_STAMPS)
 
@@ -124,7 +129,7 @@ views: $(FLOW_VIEWS)/aod.lef $(FLOW_VIEWS)/aod.v $(foreach mode,$(FLOW_MODES),$(
   $(foreach corner,$(VIEW_CORNERS),$(FLOW_VIEWS)/aod_$(call lower,$(corner)).lib)
 	ls -l $(FLOW_VIEWS)
 
-ifeq ($(FLOW_RESULTS),$(FLOW_WORK)/results/asap7/aod/base)
+ifeq ($(FLOW_RESULTS),$(FLOW_WORK)/results/asap7/aod/$(FLOW_VARIANT))
 $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.v $(FLOW_RESULTS)/6_final.spef: $(FLOW_LOGS)/6_report.log
 $(FLOW_RESULTS)/6_final.def: $(FLOW_RESULTS)/6_final_def.log
 endif
@@ -150,7 +155,11 @@ HANDOFF_CORNERS = SS FF
 HANDOFF_LEFS = $(addprefix $(FLOW_PLATFORM)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
   asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef fakeram_256x128.lef)
 
-$(FLOW_VIEWS)/aod_%.sdc: $(FLOW_PROJECT)/constraints/aod_%.sdc $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.spef \
+FLOW_MODE_SDC_func ?= $(FLOW_FUNC_SDC)
+FLOW_MODE_SDC_shift ?= $(FLOW_PROJECT)/constraints/aod_shift.sdc
+.SECONDEXPANSION:
+
+$(FLOW_VIEWS)/aod_%.sdc: $$(FLOW_MODE_SDC_$$*) $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.spef \
   $(FLOW_DIR)/handoff_sdc.tcl
 	mkdir -p $(@D)
 	FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_CORNERS="$(HANDOFF_CORNERS)" FLOW_MODE_SDC=$< \
@@ -162,7 +171,7 @@ $(FLOW_VIEWS)/aod_%.sdc: $(FLOW_PROJECT)/constraints/aod_%.sdc $(FLOW_RESULTS)/6
 # TIMING MODELS
 # The model SDC leaves out set_driving_cell, because a model could count the
 # clock port's driver into every arc.
-$(FLOW_VIEWS)/aod_model.sdc: $(FLOW_PROJECT)/constraints/aod_func.sdc
+$(FLOW_VIEWS)/aod_model.sdc: $(FLOW_FUNC_SDC)
 	mkdir -p $(@D)
 	grep -v '^ *set_driving_cell' $< > $@
 
@@ -175,10 +184,10 @@ $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
 
 # PICTURES
 # Global placement and the final report write the DEFs; the open tools draw them.
-picture: $(FLOW_WORK)/3_3_place_gp.png
-picture-routed: $(FLOW_WORK)/6_final.png
+picture: $(FLOW_PICTURES)/3_3_place_gp.png
+picture-routed: $(FLOW_PICTURES)/6_final.png
 
-$(FLOW_WORK)/%.png: $(FLOW_RESULTS)/%.def $(FLOW_DIR)/picture.tcl
+$(FLOW_PICTURES)/%.png: $(FLOW_RESULTS)/%.def $(FLOW_DIR)/picture.tcl
 	QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_DEF=$< FLOW_IMAGE=$@ \
 	  openroad -no_init -no_splash -exit $(FLOW_DIR)/picture.tcl
 
@@ -191,10 +200,10 @@ $(FLOW_RESULTS)/3_place.v: $(FLOW_RESULTS)/3_4_place_resized.odb $(FLOW_DIR)/wri
 
 # TIMING AT PLACEMENT
 # The functional mode's own constraints, with the test inputs held.
-place-timing: $(FLOW_WORK)/3_4_place_timing.txt
+place-timing: $(FLOW_PLACE_TIMING)
 
-$(FLOW_WORK)/3_4_place_timing.txt: $(FLOW_RESULTS)/3_4_place_resized.odb $(FLOW_DIR)/report_timing.tcl
-	FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_ODB=$< FLOW_MODE_SDC=$(FLOW_PROJECT)/constraints/aod_func.sdc \
+$(FLOW_PLACE_TIMING): $(FLOW_RESULTS)/3_4_place_resized.odb $(FLOW_DIR)/report_timing.tcl
+	FLOW_PLATFORM=$(FLOW_PLATFORM) FLOW_ODB=$< FLOW_MODE_SDC=$(FLOW_FUNC_SDC) \
 	  $(PNR_EXE) -no_init -exit $(FLOW_DIR)/report_timing.tcl > $@.log 2>&1
 	grep -v '^read \|^\[INFO' $@.log > $@
 	sed -n '/^tns/,/^worst slack/p' $@

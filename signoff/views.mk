@@ -9,6 +9,8 @@ VIEWS_CHECKS ?= build/checks/views
 COMMITTED_VIEWS := views
 COMMITTED_FILES := aod.lef aod_ss.lib aod_tt.lib aod_ff.lib aod_func.sdc aod_shift.sdc
 VIEWS_TIMEOUT ?= 1800
+# The mode SDCs that the hand-off ones are made from, as aod_<mode>.sdc
+HANDOFF_CONSTRAINTS ?= constraints
 
 .PHONY: views-build handoff-check model-check abstract-check views-commit views-repeat \
   handoff-check-faults model-check-faults views-faults
@@ -19,7 +21,7 @@ views-build:
 
 # CHECKS
 handoff-check: views-build
-	timeout $(VIEWS_TIMEOUT) python3 scripts/handoff_check.py --handoff $(FLOW_VIEWS) --constraints constraints \
+	timeout $(VIEWS_TIMEOUT) python3 scripts/handoff_check.py --handoff $(FLOW_VIEWS) --constraints $(HANDOFF_CONSTRAINTS) \
 	  --netlist $(FLOW_VIEWS)/aod.v --spef SS=$(FLOW_VIEWS)/aod_ss.spef --spef FF=$(FLOW_VIEWS)/aod_ff.spef \
 	  --work $(VIEWS_CHECKS)/handoff
 
