@@ -153,19 +153,25 @@ floorplan-check: place
 	CHECK_DESIGN=$(PLACED_DEF) openroad -no_init -no_splash -exit scripts/check_floorplan.tcl
 	scripts/test_check_floorplan.sh $(PLACED_DEF)
 
-# From a clean checkout to GDS for every release level (1.0, the 1.1 ECO on
-# it, the 1.2 spares on that and the 1.3 metal ECO on those); then on each
-# database the project's own scripts, the router's check of the reserved
-# tracks, the whole sign-off run and the drop at the M9 pins with the power
-# that the run wrote. Steps run side by side, each once what it needs is
-# built (signoff/release.mk). RELEASE=1 makes every whole run a release run.
-# A failing step stops nothing, but fails the target; TIMES_DIR keeps each
-# step's log and times.
+# From a clean checkout to GDS for every release level: 1.0, the 1.1 ECO on
+# it, the 1.2 spares on that, the 1.3 metal ECO on those, and the 1.2 GHz
+# grade of release 1.4. The final DEFs of 1.0 to 1.3 are compared with their
+# records. The two hand-off databases, 1.3 and 1.4, then get the project's
+# own scripts, the router's check of the reserved tracks, the whole sign-off
+# run and the drop at the M9 pins with the power that the run wrote;
+# signoff-all gives 1.0 to 1.2 the same. Steps run side by side, each once
+# what it needs is built (signoff/release.mk). RELEASE=1 makes every whole
+# run a release run. A failing step stops nothing, but fails the target;
+# TIMES_DIR keeps each step's log and times.
 FINAL_NETLIST ?= build/flow/results/asap7/$(TOP)/base/6_final.v
 signoff:
 	@rm -rf $(TIMES_DIR) && mkdir -p $(TIMES_DIR)
 	-+$(MAKE) --no-print-directory -k -j $(RELEASE_JOBS) release-steps
 	@$(call release_verdict,$(RELEASE_STEPS))
+
+.PHONY: signoff-all
+signoff-all:
+	+$(MAKE) --no-print-directory signoff SIGNOFF_ALL=1
 
 # The own scripts of every level alone, without the whole runs and the drops
 .PHONY: own-checks
@@ -183,7 +189,8 @@ spare-design-signoff: eco-sources
 	$(SIGNOFF) run $(SPARE_CONFIG) --only lock,design --out build/signoff/spare_design
 
 # What CI runs
-check: model bench eco-bench-signoff eco-bench-faults spare-design-signoff metal-bench-signoff metal-bench-faults lanes lanes-faults synth equiv place equiv-place early crossings floorplan-check reset-x reset-x-faults slvt-share slvt-share-faults
+check: model bench eco-bench-signoff eco-bench-faults spare-design-signoff metal-bench-signoff metal-bench-faults lanes lanes-faults synth equiv place equiv-place early crossings floorplan-check reset-x reset-x-faults slvt-share slvt-share-faults \
+  fast-sdc-check fast-sdc-check-faults fast-bench-signoff fast-synth fast-equiv-place fast-early fast-floorplan-check
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) build/signoff

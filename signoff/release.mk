@@ -16,7 +16,6 @@ STEP_TIME = scripts/step_time.py $(TIMES_DIR)
 # LEVELS
 # The configuration, the steps that build the database and then its views,
 # and the settings that point the own scripts at the database.
-RELEASE_LEVELS := aod eco spare
 aod_config = $(CONFIG)
 aod_database := build-layout
 aod_ready := build-views
@@ -30,13 +29,18 @@ spare_database := build-spare-layout build-eco-synth
 spare_ready := build-spare-views build-eco-synth
 spare_settings = $(SPARE_CHECK_SETTINGS)
 
-# Release 1.3 joins once eco/metal.mk, included ahead of this file, names
-# its configuration.
-ifdef METAL_CONFIG
-RELEASE_LEVELS += metal
 metal_config = $(METAL_CONFIG)
 metal_ready := build-metal-views build-metal-synth
-endif
+fast_config = $(FAST_CONFIG)
+fast_ready := build-fast-views build-metal-views
+
+# make signoff signs off the two hand-off databases, release 1.3 (metal) and
+# release 1.4 (fast), and rebuilds 1.0 to 1.2 on the way to compare their
+# final DEFs with the records. SIGNOFF_ALL=1 (make signoff-all) adds the
+# whole runs and own scripts of 1.0 to 1.2.
+HANDOFF_LEVELS := metal fast
+OLDER_LEVELS := $(if $(SIGNOFF_ALL),aod eco spare)
+WHOLE_LEVELS := $(OLDER_LEVELS) $(HANDOFF_LEVELS)
 
 # STEPS
 # A build step that fails stops the steps after it. A check step records
@@ -63,16 +67,24 @@ endef
 # which two makes must not weigh at once. So each ECO level's layout waits
 # for the one below, and the views of a level take its layout as done.
 $(eval $(call build_step,build-layout,,layout))
-$(eval $(call build_step,build-views,build-layout,views -o layout))
 $(eval $(call build_step,build-eco-synth,,eco-synth))
 $(eval $(call build_step,build-eco-layout,build-layout,eco-layout))
-$(eval $(call build_step,build-eco-views,build-eco-layout,eco-views -o eco-layout))
 $(eval $(call build_step,build-spare-layout,build-eco-layout,spare-layout))
-$(eval $(call build_step,build-spare-views,build-spare-layout,spare-views -o spare-layout))
-ifdef METAL_CONFIG
 $(eval $(call build_step,build-metal-synth,build-eco-synth,metal-synth))
 $(eval $(call build_step,build-metal-views,build-spare-layout,metal-views))
+$(eval $(call build_step,build-fast-views,build-metal-synth,fast-views))
+ifdef SIGNOFF_ALL
+$(eval $(call build_step,build-views,build-layout,views -o layout))
+$(eval $(call build_step,build-eco-views,build-eco-layout,eco-views -o eco-layout))
+$(eval $(call build_step,build-spare-views,build-spare-layout,spare-views -o spare-layout))
 endif
+
+# RECORDED LAYOUTS
+# Each level's final DEF against the sum that its record gives
+$(eval $(call check_step,def-records,build-metal-views,scripts/def_records.sh runs/final_defs.txt \
+  build/flow/results/asap7/aod base eco spare metal))
+$(eval $(call check_step,def-records-faults,build-layout,FAULT_WORK=build/checks/faults/def_records \
+  tests/faults/def_records.sh))
 
 # $(call in_lanes,COUNT,STEPS) lets at most COUNT of the steps run at once:
 # each waits for the step COUNT places before it.
@@ -84,9 +96,9 @@ in_lanes = $(foreach index,$(shell seq $(words $(2))),$(if $(filter-out -,$(word
 # A whole run at -j 4 kept its four cores busy for 91 to 103 minutes and
 # peaked at 13 to 15 GB, two side by side at 23 GB. So two run at once,
 # beside the own scripts.
-$(foreach level,$(RELEASE_LEVELS),$(eval $(call check_step,whole-$(level),$($(level)_ready),\
+$(foreach level,$(WHOLE_LEVELS),$(eval $(call check_step,whole-$(level),$($(level)_ready),\
   $$(SIGNOFF) run $$($(level)_config) -j $$(WHOLE_JOBS) $$(if $$(RELEASE),--release))))
-$(call in_lanes,$(WHOLE_SLOTS),$(addprefix whole-,$(RELEASE_LEVELS)))
+$(call in_lanes,$(WHOLE_SLOTS),$(addprefix whole-,$(HANDOFF_LEVELS) $(OLDER_LEVELS)))
 
 # OWN SCRIPTS
 # The same set on each level, each script a step of its own. A step that
@@ -126,35 +138,41 @@ $(call check_step,$(call step_name,$(1),$(2)),\
   $(foreach after,$(after.$(2)) $(after.$(1).$(2)),$(call step_name,$(1),$(after))),\
   $$(STEP_MAKE) $(2) $(addprefix -o ,$(done.$(2))) $$($(1)_settings))
 endef
-$(foreach level,aod eco spare,$(foreach step,$(OWN_STEPS) $($(level)_steps),$(eval $(call own_step,$(level),$(step)))))
+$(foreach level,$(OLDER_LEVELS),$(foreach step,$(OWN_STEPS) $($(level)_steps),$(eval $(call own_step,$(level),$(step)))))
 
 # Release 1.3's own scripts stand as one step, in the set that eco/metal.mk
 # gives them, and share the free jobs. Its proofs and the patched bench's
 # fault test are steps of their own, as those of release 1.1 are.
-ifdef METAL_CONFIG
 $(eval $(call check_step,metal-checks,$(metal_ready),\
   $$(POOLED_MAKE) -k metal-checks -o metal-views -o metal-layout))
 $(eval $(call check_step,metal-equiv,$(metal_ready),\
   $$(STEP_MAKE) metal-equiv -o $$(METAL_RESULTS)/6_final.odb -o $$(METAL_SYNTH_DIR)/$$(TOP).v))
 $(eval $(call check_step,metal-equiv-faults,metal-equiv,$$(STEP_MAKE) metal-equiv-faults -o $$(METAL_WORK)/equiv.pass))
 $(eval $(call check_step,metal-bench-faults,$(metal_ready),$$(STEP_MAKE) metal-bench-faults -o $$(METAL_BUILD)/sources.done))
-endif
+
+# Release 1.4's own scripts likewise, with its proof, the pins against
+# release 1.3 and the generated SDC and pin table against their sources
+$(eval $(call check_step,fast-checks,$(fast_ready),\
+  $$(POOLED_MAKE) -k fast-checks -o fast-views -o fast-layout -o fast-place -o fast-synth))
+$(eval $(call check_step,fast-equiv,$(fast_ready),\
+  $$(STEP_MAKE) fast-equiv -o fast-layout -o fast-place -o fast-synth -o $$(FAST_SYNTH_DIR)/$$(TOP).v))
+$(eval $(call check_step,fast-pins-check,build-metal-views,$$(STEP_MAKE) fast-pins-check fast-pins-faults))
+$(eval $(call check_step,fast-spare-faults,build-fast-views,$$(STEP_MAKE) fast-spare-faults))
 
 # SCAN BUILDS
 # A scan build took 25 to 30 minutes on one core and held 9 GB. Two at a
 # time, with two whole runs, kept the machine under 40 GB. Release 1.3's
 # own scripts build theirs one after the other.
-SCAN_STEPS := $(foreach level,aod eco spare,$(level)-scan-shift) $(if $(METAL_CONFIG),metal-checks) \
-  $(foreach level,aod eco spare,$(level)-scan-shift-faults)
+SCAN_STEPS := metal-checks fast-checks $(foreach level,$(OLDER_LEVELS),$(level)-scan-shift) \
+  $(foreach level,$(OLDER_LEVELS),$(level)-scan-shift-faults)
 $(call in_lanes,$(SCAN_LANES),$(SCAN_STEPS))
 
 # DROP AT THE M9 PINS
 # With the power of each instance that the level's whole run wrote
-$(foreach level,aod eco spare,$(eval $(call check_step,$(level)-ir-feed,whole-$(level),\
+$(foreach level,$(OLDER_LEVELS),$(eval $(call check_step,$(level)-ir-feed,whole-$(level),\
   $$(STEP_MAKE) ir-feed $$($(level)_settings))))
-ifdef METAL_CONFIG
 $(eval $(call check_step,metal-ir-feed,whole-metal,$$(STEP_MAKE) metal-ir-feed))
-endif
+$(eval $(call check_step,fast-ir-feed,whole-fast,$$(STEP_MAKE) fast-ir-feed))
 
 OWN_CHECK_STEPS = $(filter-out whole-% %-ir-feed,$(RELEASE_STEPS))
 
