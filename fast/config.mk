@@ -15,3 +15,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FAST_DIR)/stitch.tcl
 # CLOCK TREE
 # Spare groups go in after detailed placement, ahead of the tree.
 export PRE_CTS_TCL = $(FAST_DIR)/clock_pre.tcl
+
+# ROUTING
+# The scan enable check leaves out the tied spare flops.
+export POST_GLOBAL_ROUTE_TCL = $(FAST_DIR)/route_checks.tcl

@@ -76,7 +76,8 @@ FAST_FLOW = $(MAKE) --no-print-directory -f flow/flow.mk FLOW_VARIANT=fast FLOW_
   FLOW_STAMPS=$(abspath build/flow/stamps_fast) FLOW_PICTURES=$(abspath build/flow/fast) \
   FLOW_PLACE_TIMING=$(abspath build/flow/fast/3_4_place_timing.txt) FLOW_VIEWS=$(abspath build/flow/views_fast) \
   NUM_CORES=$(FAST_CORES) FLOW_MORE_2_1_floorplan="$(FAST_FLOOR_SCRIPTS)" \
-  FLOW_MORE_3_1_place_gp_skip_io=$(abspath fast/stitch.tcl) FLOW_MORE_4_1_cts="$(FAST_CTS_SCRIPTS)"
+  FLOW_MORE_3_1_place_gp_skip_io=$(abspath fast/stitch.tcl) FLOW_MORE_4_1_cts="$(FAST_CTS_SCRIPTS)" \
+  FLOW_MORE_5_1_grt=$(abspath fast/route_checks.tcl)
 
 .PHONY: fast-place fast-layout fast-views fast-picture
 fast-place: fast-synth
@@ -176,7 +177,7 @@ FAST_CHECK_SETTINGS = $(FAST_VIEW_SETTINGS) CHECKS_DIR=$(FAST_CHECKS) CHECK_RESU
   IR_LAYOUT=$(FAST_RESULTS)/6_final.def IR_POWER=build/signoff/aod_fast/power/instances.tsv \
   IR_DIR=$(FAST_CHECKS)/ir_feed
 
-.PHONY: fast-checks fast-chains fast-chains-faults fast-reach fast-reach-faults fast-ir-feed
+.PHONY: fast-route-checks-faults fast-checks fast-chains fast-chains-faults fast-route-checks-faults fast-reach fast-reach-faults fast-ir-feed
 fast-chains: fast-layout
 	@mkdir -p $(FAST_CHECKS)
 	python3 scripts/chain_report.py $(FAST_RESULTS)/6_final.v $(FAST_CHECKS)/scan_chains.rpt
@@ -193,9 +194,14 @@ fast-reach-faults:
 
 fast-checks: fast-views fast-chains fast-handoff-constraints
 	$(MAKE) -k checks checks-faults handoff-check model-check abstract-check views-repeat views-faults \
-	  fast-chains-faults fast-reach fast-reach-faults fast-pin-compare fast-pin-compare-faults fast-pins-final \
+	  fast-chains-faults fast-route-checks-faults fast-reach fast-reach-faults fast-pin-compare fast-pin-compare-faults fast-pins-final \
 	  fast-sdc-check fast-sdc-check-faults $(FAST_CHECK_SETTINGS)
 	$(MAKE) -f flow/flow.mk reserved-drc $(FAST_VIEW_SETTINGS)
+
+# The flow's scan enable check with the tied spares left out
+fast-route-checks-faults:
+	FAULT_WORK=$(FAST_CHECKS)/faults/route_checks PNR_EXE=$(PNR_EXE) tests/faults/route_checks.sh \
+	  $(FAST_RESULTS)/5_1_grt.odb
 
 fast-ir-feed:
 	$(MAKE) ir-feed ir-feed-faults $(FAST_CHECK_SETTINGS)
