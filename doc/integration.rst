@@ -82,6 +82,62 @@ signoff``):
   reserved track.
 - A second build from the same layout gives identical files.
 
+Speed grades
+------------
+
+The block comes in two speed grades of the same function, which fit the
+same slot in the chip. Release 1.3 (``aod_metal``) runs ``clk`` at
+1.12 GHz. Release 1.4 (``aod_fast``) runs it at 1.2 GHz, for the chip
+variant whose receive path runs at 15 times the 80 MHz sample rate. Release
+1.4 is a new layout from synthesis, not an ECO of release 1.3, but its pins
+are fixed before placement at the places that the release 1.3 final DEF
+gives them. Its sign-off holds ports, pins, pin order and outline to that
+DEF, and its abstract is compared with the release 1.3 one. The two grades
+therefore have the same outline (216.000 x 155.520 um), LEF footprint,
+ports, pin shapes and pin order.
+
+Each grade must be used with its own views. Both folders hold the same
+file names (``aod.lef``, ``aod_ss.lib``, ``aod_tt.lib``, ``aod_ff.lib``,
+``aod_func.sdc`` and ``aod_shift.sdc``), read as described above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - release, database
+     - views
+     - ``clk`` in the chip
+   * - 1.12 GHz
+     - 1.3, ``aod_metal``
+     - ``views_metal/``
+     - 1.12 GHz or slower (period 892.857 ps or longer)
+   * - 1.2 GHz
+     - 1.4, ``aod_fast``
+     - ``views_fast/``
+     - 1.2 GHz or slower (period 833.33 ps or longer)
+
+To change a slot from one grade to the other, the chip team changes two
+things:
+
+- the constraint on ``clk`` at the block, to the grade's frequency or
+  slower (table above)
+- every view of the block, to the grade's folder
+
+``bus_clk`` at 1.0 GHz, ``rng_clk`` at 100 MHz, the port budgets, scan
+shift at 100 MHz, the ring, the registers and the firmware stay the same.
+Every latency in ``clk`` cycles is the same, so results arrive 7% sooner at
+1.2 GHz. The clock trees of the two layouts differ, so the chip's tree is
+balanced to the mean arrivals in the header of the grade's own
+``aod_func.sdc`` (the table in the clocks section below is the 1.12 GHz
+grade's). The static drop of the 1.2 GHz grade is analysed against the same
+3% target with each SRAM's full-activity power scaled by 15/14, to 3.22 mW
+for a 256x64 and 5.36 mW for a 256x128 macro.
+
+The views of the two grades must not be mixed. The 1.12 GHz timing models
+and SDCs describe a different layout from the 1.2 GHz one, and must not be
+used with it, nor the 1.2 GHz views with the 1.12 GHz layout. The 1.12 GHz
+grade is signed off at 892.857 ps only, and must not be run faster.
+
 Placement in the chip
 ---------------------
 
@@ -161,14 +217,15 @@ comparison.
 Clocks
 ------
 
-``clk`` (1.12 GHz), ``bus_clk`` (1.0 GHz) and ``rng_clk`` (100 MHz) are
-asynchronous to each other. Only ``rng_clk`` and ``clk`` meet inside the
-block, through its own handshake; the chip needs no constraint between them
-other than the block's SDC.
+``clk`` (1.12 GHz or 1.2 GHz by speed grade), ``bus_clk`` (1.0 GHz) and
+``rng_clk`` (100 MHz) are asynchronous to each other. Only ``rng_clk`` and
+``clk`` meet inside the block, through its own handshake; the chip needs no
+constraint between them other than the block's SDC.
 
-Mean clock arrival at the registers, from the clock pin, at run r08 (the
-hand-off SDCs' headers and ``build/flow/reports/.../6_clocks.rpt``). Balance
-the chip's tree to these, since the port budgets count from them:
+Mean clock arrival at the registers of the 1.12 GHz grade, from the clock
+pin, at run r08 (the hand-off SDCs' headers and
+``build/flow/reports/.../6_clocks.rpt``). Balance the chip's tree to these,
+since the port budgets count from them:
 
 .. list-table::
    :header-rows: 1

@@ -26,7 +26,7 @@ output, once high, holds its data stable until the transfer.
      - 1
      - 
      - north
-     - core clock, 1.12 GHz
+     - core clock, 1.12 GHz or 1.2 GHz by speed grade (below)
    * - ``bus_clk``
      - in
      - 1
@@ -201,6 +201,25 @@ output, once high, holds its data stable until the transfer.
      - 
      - south
      - scan chain outputs (low until the chains are stitched)
+
+The block comes in two speed grades with different ``clk`` periods:
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - release
+     - ``clk`` period
+   * - 1.12 GHz
+     - 1.3 (``aod_metal``)
+     - 892.857 ps
+   * - 1.2 GHz
+     - 1.4 (``aod_fast``)
+     - 833.33 ps
+
+The ports, pin shapes and pin order of the two grades are identical, and so
+are ``bus_clk``, ``rng_clk``, the port budgets and every latency counted in
+``clk`` cycles. This document holds for both grades.
 
 FFT stream
 ----------

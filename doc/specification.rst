@@ -12,7 +12,8 @@ elevation, peak power and flags) leaves on a valid/ready port to the
 location engine.
 
 The block is one flat level, ``aod``, on ASAP7, with the core clock at
-1.12 GHz. Ports, registers and the ring protocol are given in the interface
+1.12 GHz in release 1.3 and at 1.2 GHz in release 1.4 (see speed grades
+below). Ports, registers and the ring protocol are given in the interface
 specification, and the outline, macro plan, pins and grid in the floorplan
 document. This document gives the function, the number formats, the
 schedule, the size, clocking and resets, and test.
@@ -543,7 +544,8 @@ Clocks and resets
      - period
      - contents
    * - ``clk``
-     - 892.857 ps (1.12 GHz)
+     - 892.857 ps (1.12 GHz) in release 1.3, 833.33 ps (1.2 GHz) in
+       release 1.4
      - the estimator and all 13 SRAMs
    * - ``bus_clk``
      - 1000 ps
@@ -591,6 +593,61 @@ ring cycle, which is long enough for the ``clk`` side, so the access takes
 effect even when ``rng_rst_n`` follows at once. The ring side sees the ``clk``
 domain's reset, and its release, through two ``rng_clk`` flops.
 
+Speed grades
+------------
+
+The block is built in two speed grades of one function. Release 1.3
+(``aod_metal``) runs ``clk`` at 1.12 GHz. Release 1.4 (``aod_fast``) runs it
+at 1.2 GHz, for a chip variant whose receive path runs at 15 times the
+80 MHz sample rate. Release 1.4 is a new layout from synthesis, not an ECO.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.12 GHz grade (release 1.3)
+     - 1.2 GHz grade (release 1.4)
+   * - ``clk`` period
+     - 892.857 ps
+     - 833.33 ps
+   * - functional constraints
+     - ``constraints/aod_func.sdc``
+     - ``constraints/aod_fast_func.sdc``, generated from the 1.12 GHz file
+       by ``make fast-sdc`` with only the period line changed (checked by
+       ``make fast-sdc-check``)
+   * - SRAM power at full activity for the static drop
+     - 3 mW (256x64), 5 mW (256x128)
+     - 3.22 mW and 5.36 mW, the 1.12 GHz values scaled by 15/14
+   * - layout
+     - metal ECO on the release 1.2 database
+     - new layout from synthesis of the release 1.3 RTL
+   * - hand-off views
+     - ``views_metal/``
+     - ``views_fast/``
+
+The timing views at SS, TT and FF, the hand-off SDCs and the inside of the
+layout (placement, routing, cell count and SLVT share) differ as well. The
+two grades have in common:
+
+- the function and the RTL of release 1.3 (``rtl/`` with the release 1.1
+  and 1.3 patches)
+- the schedule and every latency in ``clk`` cycles
+- the ports, pin shapes and pin order, the outline of 216.000 x 155.520 um
+  and the LEF footprint
+- ``bus_clk`` at 1.0 GHz and ``rng_clk`` at 100 MHz
+- the port budgets, the clock uncertainties, and scan shift at 100 MHz with
+  the same shift-mode constraints
+
+The estimate measured in the schedule section therefore holds for both
+grades in cycles, and takes 7% less time at 1.2 GHz. The 1.2 GHz grade has
+spare groups placed ahead of the clock tree with the lattice and mix of
+release 1.2 (15 spares and one tie cell a group), so that it can take a
+metal-only change as release 1.3 did.
+
+The chip must run ``clk`` at 1.12 GHz or slower with release 1.3 and at
+1.2 GHz or slower with release 1.4. Each grade is timed with its own views
+only (integration notes, speed grades).
+
 Modes and test
 --------------
 
@@ -602,7 +659,7 @@ Modes and test
      - ``test_mode``
      - ``scan_en``
    * - ``func``
-     - 1.12 GHz, 1.0 GHz, 100 MHz
+     - the grade's ``clk``, 1.0 GHz, 100 MHz
      - 0
      - 0
    * - ``shift``
