@@ -762,3 +762,116 @@ The spares read faster mainly because their input slews are those of short
 local nets. The release gate's inputs come from the ports over long wires,
 with an input transition of 74 ps at A1. At equal input slew the AO21x2 is
 the same cell, so the fix on record can be made again from spares.
+
+1.2 GHz grade (release 1.4)
+---------------------------
+
+The 1.2 GHz grade is a new layout of the release 1.3 netlist function with
+the release 1.0 floorplan: outline, macro plan, corridor and fence, grid,
+taps, padding and reserved tracks are unchanged. ``fast/config.mk`` reads
+``flow/config.mk`` and replaces four hooks only (pins, stitch, spares ahead
+of the tree, and the route check of the scan enable). ``make fast-layout``
+runs it in the flow's ``fast`` variant at 8 threads.
+
+Pins
+~~~~
+
+A new placement would let the pin placer give the FFT, north and south pins
+other slots inside their ranges, and the block would no longer drop into the
+release 1.3 slot. So the 1.2 GHz floorplan places every signal pin itself.
+``fast/pins.txt`` lists the 714 signal pins of the release 1.3 final DEF in
+its order, each with its layer (M4 or M5) and its shape in DBU (``make
+fast-pins`` writes it, ``make fast-pins-check`` compares it with the DEF).
+``fast/pins.tcl``, the floorplan's pin script, creates each pin with exactly
+that shape and fixes it, and stops if the block and the table disagree on
+any pin. The pin placer then finds no pin to place. Because every pin is
+placed, the flow also skips its placement without pins, which the scan
+stitch reads, so ``fast/stitch.tcl`` runs that placement before the stitch.
+
+SLVT
+~~~~
+
+We planned SLVT at no more than 20% of cells, so that repair and a later
+ECO keep room below the 28% limit. Synthesis chooses the threshold voltage
+of each cell from the clock, as it did for release 1.0, and the flow's
+repair swaps more on the placed and routed paths. The share came to 17.2%
+of cells (r17), against 9.8% at 1.12 GHz. The port buffers and the
+repair's own buffers take the largest share, because they sit on the FFT
+stream and result port paths.
+
+.. list-table:: SLVT cells by unit, final netlists
+   :header-rows: 1
+
+   * - unit
+     - cells at 1.2 GHz
+     - SLVT at 1.2 GHz
+     - SLVT at 1.12 GHz (release 1.3)
+   * - ``u_bsc``
+     - 12,976
+     - 25.0%
+     - 15.9%
+   * - ``u_cor``
+     - 3,439
+     - 18.2%
+     - 9.8%
+   * - ``u_cov``
+     - 10,459
+     - 13.1%
+     - 7.6%
+   * - ``u_sep``
+     - 7,246
+     - 11.7%
+     - 8.7%
+   * - ``u_ref``
+     - 1,563
+     - 4.5%
+     - 2.6%
+   * - ``u_pt``, ``u_ring``, ``u_regs``, synchronizers
+     - 1,474
+     - 3.1%
+     - 2.1%
+   * - port buffers
+     - 702
+     - 76.1%
+     - 17.4%
+   * - repair buffers and other top-level cells
+     - 4,741
+     - 47.2%
+     - 21.8%
+   * - clock tree and hold buffers
+     - 9,249
+     - 0%
+     - 0%
+   * - spares and ties
+     - 720
+     - 12.5%
+     - 12.5%
+   * - total
+     - 52,569
+     - 17.2%
+     - 9.8%
+
+Spares
+~~~~~~
+
+The spare groups are designed in ahead of the clock tree rather than added
+to the routed database. ``fast/spares.tcl`` reuses the release 1.2 lattice,
+mix and names (``eco/spare_common.tcl``) and runs in the clock tree stage on
+the detailed placement, so the tree, the repair and the router see them.
+Every cell may move while the groups are legalized, and 235 of 42,634 cells
+moved, by 1.03 um at most. The lattice gave 44 points, 20 of them moved off
+the macros, the fence or the core edge, and the second pass added one group
+where release 1.2 needed two, so the grade has 45 groups of 15 spares and a
+tie (720 cells). The farthest register lies 21.11 um from a group.
+
+Closing the period
+~~~~~~~~~~~~~~~~~~
+
+Synthesis for 833.33 ps and the flow's repair closed the period at
+placement. The release 1.3 database failed on 256 endpoints at the new
+period, mostly in the lanes, the covariance and the correlation units, and
+none at a macro pin (r16). The new placement left one endpoint at -3.7 ps,
+and sign-off gives +10.9 ps setup and +11.1 ps hold (r17). No register was
+moved to a macro pin and no RTL change was made. The limiting path is the
+channel store's block exponent (``u_sep.wdata`` to ``u_sep.bexp``), a
+leading-bit search over the 128-bit write word.

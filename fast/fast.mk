@@ -121,6 +121,13 @@ fast-equiv-synth: $(FAST_WORK)/equiv_synth.pass
 fast-equiv-place: $(FAST_WORK)/equiv_place.pass
 fast-equiv: $(FAST_WORK)/equiv.pass
 
+# LANES
+# The workload estimate at four, three and two lanes on the release 1.3 RTL,
+# with the bench's clk at the new period
+.PHONY: fast-lanes
+fast-lanes: metal-sources
+	@$(call LANES_RUN) --design fast/design.json --period 0.83333 --work $(FAST_WORK)/lanes 4 3 2
+
 # EARLY CHECKS AND FLOORPLAN
 # As for release 1.0, on the fast placement; the pins must also sit at their
 # release 1.3 places.
@@ -195,7 +202,7 @@ fast-reach-faults:
 fast-checks: fast-views fast-chains fast-handoff-constraints
 	$(MAKE) -k checks checks-faults handoff-check model-check abstract-check views-repeat views-faults \
 	  fast-chains-faults fast-route-checks-faults fast-reach fast-reach-faults fast-pin-compare fast-pin-compare-faults fast-pins-final \
-	  fast-sdc-check fast-sdc-check-faults $(FAST_CHECK_SETTINGS)
+	  fast-sdc-check fast-sdc-check-faults fast-lanes $(FAST_CHECK_SETTINGS)
 	$(MAKE) -f flow/flow.mk reserved-drc $(FAST_VIEW_SETTINGS)
 
 # The flow's scan enable check with the tied spares left out

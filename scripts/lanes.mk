@@ -26,4 +26,5 @@ lanes-faults:
 	$(call lanes_fault,no_figure,,--test ring 4,no FIGURE estimate_cycles)
 	$(call lanes_fault,tight_bound,,--groups 240 4,above the schedule bound)
 	$(call lanes_fault,time_out,,--timeout 0.05 4,timed out)
-	@echo "PASS lanes-faults: 5 bad inputs failed"
+	$(call lanes_fault,no_design,,--design build/lanes/missing.json 4,cannot read the design file)
+	@echo "PASS lanes-faults: 6 bad inputs failed"

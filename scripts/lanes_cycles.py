@@ -57,9 +57,11 @@ def copy_design(design, work, lanes):
     return work / "files.f"
 
 
-def run_bench(simulator, files, test, lanes, work, timeout):
+def run_bench(simulator, files, test, lanes, work, timeout, period):
     log = work / "sim.log"
     command = simulator + [str(files), f"+test={test}"]
+    if period is not None:
+        command.append(f"+period_ns={period}")
     # The run gets its own process group, so that a time-out also ends what it started.
     try:
         with open(log, "w") as out:
@@ -99,6 +101,8 @@ def main():
     parser.add_argument("--test", default="workload")
     parser.add_argument("--groups", type=int, help="tone groups of the bound; the workload case's by default")
     parser.add_argument("--timeout", type=float, default=900)
+    parser.add_argument("--design", default="design.json")
+    parser.add_argument("--period", type=float, help="clk period in ns; the bench's own by default")
     args = parser.parse_args()
 
     simulator = shlex.split(os.environ.get("LANES_SIM", ""))
@@ -106,7 +110,10 @@ def main():
         fail("no simulator command in LANES_SIM")
     if shutil.which(simulator[0]) is None:
         fail(f"the simulator {simulator[0]} is not installed")
-    design = json.loads((ROOT / "design.json").read_text())
+    try:
+        design = json.loads((ROOT / args.design).read_text())
+    except (OSError, ValueError) as error:
+        fail(f"cannot read the design file {args.design}: {error}")
     groups = args.groups if args.groups is not None else workload_groups()
     work = Path(args.work)
     if not work.is_absolute():
@@ -117,7 +124,7 @@ def main():
     for lanes in args.lanes:
         folder = work / f"lanes_{lanes}"
         files = copy_design(design, folder, lanes)
-        figures = run_bench(simulator, files, args.test, lanes, folder, args.timeout)
+        figures = run_bench(simulator, files, args.test, lanes, folder, args.timeout, args.period)
         rows.append((lanes, figures["estimate_cycles"], schedule_bound(groups, lanes),
                      figures.get("beamscan_cycles")))
 
@@ -126,6 +133,7 @@ def main():
     for lanes, cycles, bound, share in rows:
         table.append(f"{lanes:>5} {cycles:>9} {bound:>7} {bound - cycles:>7} {share if share is not None else '-':>15}")
     table.append(f"G = {groups}; bound 36 (G + ceil(512 / LANES) + ceil(4 / LANES)) + 120")
+    table.append(f"design {args.design}, clk period {args.period if args.period is not None else 'of the bench'} ns")
     print("\n".join(table))
     (work / "lanes.txt").write_text("\n".join(table) + "\n")
 

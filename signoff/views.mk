@@ -56,7 +56,8 @@ views-repeat: views-build
 
 # FAULT TESTS
 handoff-check-faults: views-build
-	FLOW_VIEWS=$(FLOW_VIEWS) FAULT_WORK=$(VIEWS_CHECKS)/faults/handoff tests/faults/handoff_check.sh
+	FLOW_VIEWS=$(FLOW_VIEWS) HANDOFF_CONSTRAINTS=$(HANDOFF_CONSTRAINTS) FAULT_WORK=$(VIEWS_CHECKS)/faults/handoff \
+	  tests/faults/handoff_check.sh
 
 model-check-faults: views-build
 	FLOW_VIEWS=$(FLOW_VIEWS) FLOW_RESULTS=$(FLOW_RESULTS) FAULT_WORK=$(VIEWS_CHECKS)/faults/model \

@@ -3,6 +3,7 @@ set -uo pipefail
 cd "$(dirname "$0")/../.."
 
 views=${FLOW_VIEWS:-build/flow/views}
+constraints=${HANDOFF_CONSTRAINTS:-constraints}
 work=${FAULT_WORK:-build/checks/views/faults/handoff}
 rm -rf "$work"
 mkdir -p "$work"
@@ -15,7 +16,7 @@ done
 
 # $1 folder of hand-off SDCs, $2 name; the functional mode only, to save time
 run() {
-  python3 scripts/handoff_check.py --handoff "$1" --constraints constraints --modes func --jobs 2 \
+  python3 scripts/handoff_check.py --handoff "$1" --constraints "$constraints" --modes func --jobs 2 \
     --netlist "$views/aod.v" --spef "SS=$views/aod_ss.spef" --spef "FF=$views/aod_ff.spef" \
     --work "$work/$2" > "$work/$2.out" 2>&1
   echo $? > "$work/$2.status"
