@@ -48,7 +48,7 @@ if turned is None:
     sys.exit(f'no component of master {macro_master}')
 open(f'{work}/macro_turned.def', 'w').write(turned)
 
-pin = re.search(r'^\s+- ' + re.escape(moved_pin) + r' \+ NET .*?\+ PLACED \( (-?\d+) (-?\d+) \)', text, re.M | re.S)
+pin = re.search(r'^\s+- ' + re.escape(moved_pin) + r' \+ NET .*?\+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)', text, re.M | re.S)
 if pin is None:
     sys.exit(f'no placed pin {moved_pin}')
 mirrored = die[1] + die[3] - int(pin.group(2))
