@@ -1,7 +1,7 @@
 # SLACK SURVEY AT THE NEW PERIOD
 # The routed release 1.3 database at SS, timed at both clk periods.
-SURVEY_WORK := build/fast/survey
-SURVEY_RESULTS := build/flow/results/asap7/aod/metal
+SURVEY_WORK ?= build/fast/survey
+SURVEY_RESULTS ?= build/flow/results/asap7/aod/metal
 SURVEY_INPUTS := $(SURVEY_RESULTS)/6_final.odb $(SURVEY_RESULTS)/6_final.spef constraints/aod_func.sdc \
   constraints/aod_fast_func.sdc scripts/period_survey.tcl
 SURVEY_SETTINGS = SURVEY_PLATFORM=build/flow/platform/asap7 SURVEY_ODB=$(SURVEY_RESULTS)/6_final.odb \

@@ -181,16 +181,36 @@ fill and macros.
      - 0
      - 52,351
      - 8,051.6
+   * - r16 1.2 GHz trial, the 1.0 pin ranges (flow's report)
+     - routed, GDS
+     - 0 (+10.2)
+     - 0
+     - -13.9 (FF, flow's SDC)
+     - 1 edge at global route
+     - 0
+     - 51,707
+     - 7,993.3
+   * - r17 1.2 GHz grade, pins fixed, spares designed in (sign-off, SIGNOFF PASS ``aod_fast``)
+     - routed, GDS, views
+     - 0 (+10.9)
+     - 0
+     - +11.1 (FF, both modes)
+     - 1 edge at global route
+     - 0
+     - 52,569
+     - 8,074.6
 
 Records: ``r01_trial_three_lanes.rst``, ``r02_four_lanes_scan.rst``,
 ``r03_routing.rst``, ``r04_first_signoff.rst``, ``r05_signoff_pass.rst``,
 ``r06_clock_trunks.rst``, ``r07_frozen_rtl.rst``, ``r08_closure.rst``,
-``r09_release.rst``, ``r10_eco.rst``, ``r11_release.rst``, ``r12_spare.rst``, ``r13_release.rst``, ``r14_metal.rst``, ``r15_release.rst`` and, for the
+``r09_release.rst``, ``r10_eco.rst``, ``r11_release.rst``, ``r12_spare.rst``, ``r13_release.rst``, ``r14_metal.rst``, ``r15_release.rst``,
+``r16_fast_placement.rst``, ``r17_fast_signoff.rst`` and, for the
 testbench,
 ``b01_mutants.rst``. From r03 on the slacks come from extracted parasitics:
 the flow's final report, or the sign-off run where the row says so.
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run
 of each configuration (``aod`` from r08, ``aod_eco`` from r10, ``aod_spare``
-from r12, ``aod_metal`` from r14).
+from r12, ``aod_metal`` from r14, ``aod_fast`` from r17).
 ``aod_routed.png`` is the routed layout of r08, which r09 released;
-``r14_metal_region.png`` the region of the release 1.3 ECO (r14).
+``r14_metal_region.png`` the region of the release 1.3 ECO (r14);
+``r17_fast_routed.png`` the 1.2 GHz layout of r17.

@@ -37,6 +37,25 @@ aod_eco,setup_slack_ns,0.038434
 aod_eco,synth_cells,39112
 aod_eco,timed_endpoints,49968
 aod_eco,wire_length_um,440786
+aod_fast,bench_beamscan_cycles,4608
+aod_fast,bench_estimate_cycles,13558
+aod_fast,bench_lanes,4
+aod_fast,bench_ndp_start_ns,139141
+aod_fast,bench_result_end_ns,153719
+aod_fast,cell_area_um2,8074.56
+aod_fast,core_area_um2,32006
+aod_fast,die_area_um2,33592.3
+aod_fast,estimate_cycles_at_3_lanes,15094
+aod_fast,excepted_endpoints,21705
+aod_fast,exceptions,27
+aod_fast,hold_slack_ns,0.011107
+aod_fast,max_delays_ns,11.8333
+aod_fast,period_ns,0.83333
+aod_fast,power_mw,99.7753
+aod_fast,setup_slack_ns,0.010945
+aod_fast,synth_cells,38777
+aod_fast,timed_endpoints,49968
+aod_fast,wire_length_um,444603
 aod_metal,bench_beamscan_cycles,4608
 aod_metal,bench_estimate_cycles,13558
 aod_metal,bench_lanes,4
