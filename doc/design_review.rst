@@ -339,19 +339,19 @@ and bench run of the 1.2 GHz grade, and r17 its sign-off run.
      - high
      - A new layout places its pins afresh, so they move from their release 1.3 places, and the 1.2 GHz block no longer fits the slot of release 1.3.
      - Every pin is fixed before placement at its release 1.3 place, from a table generated from the release 1.3 final DEF (``fast/pins.txt``, ``make fast-pins``).
-     - Sign-off ``frozen`` of ``signoff/aod_fast.toml`` (ports, pins, pin order and outline against the release 1.3 final DEF), ``make fast-pin-compare`` (the 1.4 abstract against ``views_metal/aod.lef``), ``make fast-pins-placed`` and ``fast-pins-final`` (the placed and the final DEF against the table), with the fault tests ``fast-pin-compare-faults`` and ``fast-pins-faults``; run r17
+     - Sign-off ``frozen`` of ``signoff/aod_fast.toml`` (ports, pins, pin order and outline against the release 1.3 final DEF), ``make fast-pin-compare`` (the 1.4 abstract against ``views_metal/aod.lef``), ``make fast-pins-placed`` and ``fast-pins-final`` (the placed and the final DEF against the table), with the fault tests ``fast-pin-compare-faults`` and ``fast-pins-faults``; run r17: 0 changes to ports, pins, pin order and outline, 716 abstract pins equal
    * - F-2
-     - low
+     - high
      - The bench checks every whole NDP against the schedule bound ``36 (G + ceil(512/L) + ceil(4/L)) + 120``, 13,584 cycles at ``L = 4`` and ``G = 245``, against 13,558 measured. An RTL change for the faster clock that added cycles would exceed it, and the grades would no longer share their cycle counts.
      - No RTL change was needed, so the release 1.3 RTL is used as it is and the bound is untouched.
-     - The locked bench on the release 1.3 RTL at 833.33 ps (``make fast-bench-signoff``, 17 of 17 items passed, estimate 13,558 cycles); run r16
+     - The locked bench on the release 1.3 RTL at 833.33 ps (``make fast-bench-signoff``, 17 of 17 items passed, estimate 13,558 cycles), ``make fast-lanes`` (13,558, 15,139 and 18,196 cycles at four, three and two lanes, each within its bound), run r16; the bench on the 1.4 netlist (sign-off ``gatesim``, 24 of 24 items), run r17
    * - F-3
-     - medium
+     - low
      - The ``clk`` period must not exceed 0.83333 ns. A period written as 833.333 ps, or an SDC that no longer follows from the 1.12 GHz file, would time the block at a clock other than the locked one.
      - The functional SDC gives 833.33 ps and is generated from the 1.12 GHz file with only the period line changed. The design file gives 0.83333 ns.
-     - Sign-off ``sdc`` of ``signoff/aod_fast.toml``, ``make fast-sdc-check`` and its fault test ``fast-sdc-check-faults`` (a copy at 833.333 ps fails); run r17
+     - Sign-off ``sdc`` of ``signoff/aod_fast.toml``, ``make fast-sdc-check`` and its fault test ``fast-sdc-check-faults`` (a copy at 833.333 ps fails); run r17: sign-off `sdc` 22 of 22 items
    * - F-4
-     - medium
+     - low
      - The static drop takes each SRAM at its full-activity power, 3 and 5 mW at 1.12 GHz. At 1.2 GHz those values understate the SRAM power, and the drop reads low.
      - The locked limits of the 1.2 GHz grade scale the SRAM powers by 15/14, to 3.22 mW for ``fakeram_256x64`` and 5.36 mW for ``fakeram_256x128``.
-     - Sign-off ``ir`` of ``signoff/aod_fast.toml`` and the drop at the M9 straps on the 1.4 database (``make fast-ir-feed``); run r17
+     - Sign-off ``ir`` of ``signoff/aod_fast.toml`` and the drop at the M9 straps on the 1.4 database (``make fast-ir-feed``); run r17: 0.78% and 0.83% at sign-off, 0.75% and 0.79% at the M9 straps
