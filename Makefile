@@ -189,8 +189,16 @@ spare-design-signoff: eco-sources
 	$(SIGNOFF) run $(SPARE_CONFIG) --only lock,design --out build/signoff/spare_design
 
 # What CI runs
-check: model bench eco-bench-signoff eco-bench-faults spare-design-signoff metal-bench-signoff metal-bench-faults lanes lanes-faults synth equiv place equiv-place early crossings floorplan-check reset-x reset-x-faults slvt-share slvt-share-faults \
-  fast-sdc-check fast-sdc-check-faults fast-bench-signoff fast-synth fast-equiv-place fast-early fast-floorplan-check
+check: model bench eco-bench-signoff eco-bench-faults spare-design-signoff metal-bench-signoff metal-bench-faults lanes lanes-faults synth equiv place equiv-place \
+  fast-sdc-check fast-sdc-check-faults fast-bench-signoff fast-synth fast-equiv-place placed-checks floorplan-check fast-floorplan-check \
+  reset-x reset-x-faults slvt-share slvt-share-faults
+
+# The early checks of both grades and the crossings check take one or two
+# cores each for some ten minutes, so they run side by side once both
+# placements are built.
+.PHONY: placed-checks
+placed-checks: place fast-place
+	+$(MAKE) --no-print-directory -j 3 early fast-early crossings -o place -o fast-place
 
 clean:
 	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) build/signoff
