@@ -135,13 +135,13 @@ CI
 --
 
 ``.ci/run`` on a clean clone with an empty home folder, alone on the
-machine, passed in 43 minutes 21 seconds on commit cdb1c55. The sign-off
+machine, passed in 43 minutes 21 seconds on commit 9c0331e. The sign-off
 command's runs took most of it: the early checks on the 1.0 placement
 (598 s) and on the 1.2 GHz placement (614 s), the bench with mutants and
 coverage (509 s), crossings (135 s) and four bench-only runs (about 60 s
 each). The early checks of both grades and the crossings check now run side
 by side once both placements are built (``make placed-checks``, 13 minutes
-together), and the same run on the next commit passed in 34 minutes
+together), and the same run on commit dff4d71 passed in 34 minutes
 19 seconds.
 
 What failed on the way
