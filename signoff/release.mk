@@ -83,7 +83,7 @@ endif
 # Each level's final DEF against the sum that its record gives
 $(eval $(call check_step,def-records,build-metal-views,scripts/def_records.sh runs/final_defs.txt \
   build/flow/results/asap7/aod base eco spare metal))
-$(eval $(call check_step,def-records-faults,build-layout,FAULT_WORK=build/checks/faults/def_records \
+$(eval $(call check_step,def-records-faults,build-layout,env FAULT_WORK=build/checks/faults/def_records \
   tests/faults/def_records.sh))
 
 # $(call in_lanes,COUNT,STEPS) lets at most COUNT of the steps run at once:
