@@ -4,13 +4,15 @@ RELEASE ?=
 RELEASE_JOBS ?= 8
 WHOLE_JOBS ?= 4
 WHOLE_SLOTS ?= 2
-SCAN_LANES ?= 2
+POOLED_JOBS ?= 4
+SCAN_LANES ?= 1
 
 # A step's make is named through STEP_MAKE, not $(MAKE) itself, so that
 # make -n prints the step instead of running it. Each step runs its targets
-# one at a time.
+# one at a time, but for the own scripts of a hand-off level, which run
+# POOLED_JOBS at a time in a make of their own.
 STEP_MAKE = $(MAKE) --no-print-directory -j1
-POOLED_MAKE = $(MAKE) --no-print-directory
+POOLED_MAKE = $(MAKE) --no-print-directory -j $(POOLED_JOBS)
 STEP_TIME = scripts/step_time.py $(TIMES_DIR)
 
 # LEVELS
@@ -94,11 +96,15 @@ in_lanes = $(foreach index,$(shell seq $(words $(2))),$(if $(filter-out -,$(word
 
 # WHOLE RUNS
 # A whole run at -j 4 kept its four cores busy for 91 to 103 minutes and
-# peaked at 13 to 15 GB, two side by side at 23 GB. So two run at once,
-# beside the own scripts.
+# peaked at 13 to 15 GB, two side by side at 23 GB. So two run at once.
+# The 1.2 GHz run, the longest, starts first, beside the own scripts of both
+# hand-off levels; the 1.3 run starts once those have ended. With both whole
+# runs, the two levels' own scripts and their two scan builds at once, the
+# machine ran out of memory and the kernel stopped the 1.2 GHz run.
 $(foreach level,$(WHOLE_LEVELS),$(eval $(call check_step,whole-$(level),$($(level)_ready),\
   $$(SIGNOFF) run $$($(level)_config) -j $$(WHOLE_JOBS) $$(if $$(RELEASE),--release))))
-$(call in_lanes,$(WHOLE_SLOTS),$(addprefix whole-,$(HANDOFF_LEVELS) $(OLDER_LEVELS)))
+$(call in_lanes,$(WHOLE_SLOTS),$(addprefix whole-,fast metal $(OLDER_LEVELS)))
+release/whole-metal: | release/metal-checks release/fast-checks
 
 # OWN SCRIPTS
 # The same set on each level, each script a step of its own. A step that
@@ -160,9 +166,9 @@ $(eval $(call check_step,fast-pins-check,build-metal-views,$$(STEP_MAKE) fast-pi
 $(eval $(call check_step,fast-spare-faults,build-fast-views,$$(STEP_MAKE) fast-spare-faults))
 
 # SCAN BUILDS
-# A scan build took 25 to 30 minutes on one core and held 9 GB. Two at a
-# time, with two whole runs, kept the machine under 40 GB. Release 1.3's
-# own scripts build theirs one after the other.
+# A scan build took 25 to 30 minutes on one core and held 9 GB. The steps
+# that make one (the own scripts of a hand-off level build theirs inside)
+# run one at a time.
 SCAN_STEPS := metal-checks fast-checks $(foreach level,$(OLDER_LEVELS),$(level)-scan-shift) \
   $(foreach level,$(OLDER_LEVELS),$(level)-scan-shift-faults)
 $(call in_lanes,$(SCAN_LANES),$(SCAN_STEPS))
