@@ -214,4 +214,5 @@ include eco/eco.mk
 include eco/spare.mk
 include eco/metal.mk
 include fast/fast.mk
+include fast_b/fast_b.mk
 include signoff/release.mk
