@@ -155,11 +155,11 @@ floorplan-check: place
 
 # From a clean checkout to GDS for every release level: 1.0, the 1.1 ECO on
 # it, the 1.2 spares on that, the 1.3 metal ECO on those, and the 1.2 GHz
-# grade of release 1.4. The final DEFs of 1.0 to 1.3 are compared with their
-# records. The two hand-off databases, 1.3 and 1.4, then get the project's
-# own scripts, the router's check of the reserved tracks, the whole sign-off
-# run and the drop at the M9 pins with the power that the run wrote;
-# signoff-all gives 1.0 to 1.2 the same. Steps run side by side, each once
+# grade of releases 1.4 and 1.5. The final DEFs of 1.0 to 1.4 are compared
+# with their records. The two hand-off databases, 1.3 and 1.5, then get the
+# project's own scripts, the router's check of the reserved tracks, the
+# whole sign-off run and the drop at the M9 pins with the power that the run
+# wrote; signoff-all gives 1.0 to 1.2 and 1.4 the same. Steps run side by side, each once
 # what it needs is built (signoff/release.mk). RELEASE=1 makes every whole
 # run a release run. A failing step stops nothing, but fails the target;
 # TIMES_DIR keeps each step's log and times.

@@ -7,6 +7,10 @@ include $(FAST_B_DIR)/../fast/config.mk
 # chain order along the tree, then the guarded repair.
 export POST_CTS_TCL = $(FAST_B_DIR)/clock_post.tcl
 export SRAM_CLOCK_OFFSET = 50
+# Leaf nets whose clocks arrive within 5 ps at FF are taken in order of x.
+# A hop between leaf nets needs about one hold buffer whatever their order,
+# and strict order of arrival nearly doubled the hops' wire.
+export SCAN_ARRIVAL_BAND = 5
 export CTS_SETUP_MARGIN = 20
 # The repairs take the platform's list without the kit's hold buffers
 # HB2xp67 to HB4xp67. Placement keeps the platform's list, since its repair

@@ -98,3 +98,4 @@ fast-b-ir-feed:
 
 include fast_b/census.mk
 include fast_b/checks.mk
+include fast_b/trial.mk

@@ -105,6 +105,27 @@ foreach chain $chains {
     }
     lappend keyed [list $net $time]
   }
+  # Nets whose arrivals lie within one band go by the x of their first flop,
+  # alternating in direction, to keep hops short.
+  set band [expr {[info exists ::env(SCAN_ARRIVAL_BAND)] ? $::env(SCAN_ARRIVAL_BAND) : 0}]
+  if {$band > 0} {
+    set banded {}
+    foreach entry $keyed {
+      lassign $entry net time
+      set slot [expr {abs($time) > 1e8 ? $time : floor($time / $band)}]
+      lappend banded [list $net $time $slot [lindex [place_of [lindex [dict get $groups $net] 0]] 0]]
+    }
+    set keyed {}
+    set index 0
+    foreach slot [lsort -real -decreasing -unique [lmap entry $banded {lindex $entry 2}]] {
+      set members [lsearch -all -inline -real -index 2 $banded $slot]
+      set direction [expr {$index % 2 ? "-decreasing" : "-increasing"}]
+      foreach entry [lsort -integer $direction -index 3 $members] {
+        lappend keyed [list [lindex $entry 0] [expr {-$index}]]
+      }
+      incr index
+    }
+  }
   set order [list $first]
   foreach entry [lsort -real -decreasing -index 1 $keyed] {
     set left [dict get $groups [lindex $entry 0]]

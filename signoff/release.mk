@@ -35,14 +35,16 @@ metal_config = $(METAL_CONFIG)
 metal_ready := build-metal-views build-metal-synth
 fast_config = $(FAST_CONFIG)
 fast_ready := build-fast-views build-metal-views
+fast_b_config = $(FAST_B_CONFIG)
+fast_b_ready := build-fast-b-views build-metal-views
 
 # make signoff signs off the two hand-off databases, release 1.3 (metal) and
-# release 1.4 (fast), and rebuilds 1.0 to 1.2 on the way to compare their
-# final DEFs with the records. SIGNOFF_ALL=1 (make signoff-all) adds the
-# whole runs and own scripts of 1.0 to 1.2.
-HANDOFF_LEVELS := metal fast
+# release 1.5 (fast_b), and rebuilds 1.0 to 1.2 and 1.4 on the way to
+# compare their final DEFs with the records. SIGNOFF_ALL=1 (make
+# signoff-all) adds the whole runs and own scripts of 1.0 to 1.2 and 1.4.
+HANDOFF_LEVELS := metal fast_b
 OLDER_LEVELS := $(if $(SIGNOFF_ALL),aod eco spare)
-WHOLE_LEVELS := $(OLDER_LEVELS) $(HANDOFF_LEVELS)
+WHOLE_LEVELS := $(OLDER_LEVELS) $(if $(SIGNOFF_ALL),fast) $(HANDOFF_LEVELS)
 
 # STEPS
 # A build step that fails stops the steps after it. A check step records
@@ -74,8 +76,10 @@ $(eval $(call build_step,build-eco-layout,build-layout,eco-layout))
 $(eval $(call build_step,build-spare-layout,build-eco-layout,spare-layout))
 $(eval $(call build_step,build-metal-synth,build-eco-synth,metal-synth))
 $(eval $(call build_step,build-metal-views,build-spare-layout,metal-views))
-$(eval $(call build_step,build-fast-views,build-metal-synth,fast-views))
+$(eval $(call build_step,build-fast-layout,build-metal-synth,fast-layout))
+$(eval $(call build_step,build-fast-b-views,build-fast-layout,fast-b-views -o fast-synth))
 ifdef SIGNOFF_ALL
+$(eval $(call build_step,build-fast-views,build-fast-b-views,fast-views -o fast-layout))
 $(eval $(call build_step,build-views,build-layout,views -o layout))
 $(eval $(call build_step,build-eco-views,build-eco-layout,eco-views -o eco-layout))
 $(eval $(call build_step,build-spare-views,build-spare-layout,spare-views -o spare-layout))
@@ -83,8 +87,8 @@ endif
 
 # RECORDED LAYOUTS
 # Each level's final DEF against the sum that its record gives
-$(eval $(call check_step,def-records,build-metal-views,scripts/def_records.sh runs/final_defs.txt \
-  build/flow/results/asap7/aod base eco spare metal))
+$(eval $(call check_step,def-records,build-metal-views build-fast-layout,scripts/def_records.sh \
+  runs/final_defs.txt build/flow/results/asap7/aod base eco spare metal fast))
 $(eval $(call check_step,def-records-faults,build-layout,env FAULT_WORK=build/checks/faults/def_records \
   tests/faults/def_records.sh))
 
@@ -103,8 +107,8 @@ in_lanes = $(foreach index,$(shell seq $(words $(2))),$(if $(filter-out -,$(word
 # machine ran out of memory and the kernel stopped the 1.2 GHz run.
 $(foreach level,$(WHOLE_LEVELS),$(eval $(call check_step,whole-$(level),$($(level)_ready),\
   $$(SIGNOFF) run $$($(level)_config) -j $$(WHOLE_JOBS) $$(if $$(RELEASE),--release))))
-$(call in_lanes,$(WHOLE_SLOTS),$(addprefix whole-,fast metal $(OLDER_LEVELS)))
-release/whole-metal: | release/metal-checks release/fast-checks
+$(call in_lanes,$(WHOLE_SLOTS),$(addprefix whole-,fast_b metal $(if $(SIGNOFF_ALL),fast) $(OLDER_LEVELS)))
+release/whole-metal: | release/metal-checks release/fast_b-checks
 
 # OWN SCRIPTS
 # The same set on each level, each script a step of its own. A step that
@@ -156,20 +160,29 @@ $(eval $(call check_step,metal-equiv,$(metal_ready),\
 $(eval $(call check_step,metal-equiv-faults,metal-equiv,$$(STEP_MAKE) metal-equiv-faults -o $$(METAL_WORK)/equiv.pass))
 $(eval $(call check_step,metal-bench-faults,$(metal_ready),$$(STEP_MAKE) metal-bench-faults -o $$(METAL_BUILD)/sources.done))
 
-# Release 1.4's own scripts likewise, with its proof, the pins against
-# release 1.3 and the generated SDC and pin table against their sources
+# Release 1.5's own scripts likewise, with its proof, the pins against
+# release 1.3, the generated SDC and pin table against their sources and
+# the spare groups' fault test, which 1.5 shares with release 1.4
+$(eval $(call check_step,fast_b-checks,$(fast_b_ready),\
+  $$(POOLED_MAKE) -k fast-b-checks -o fast-b-views -o fast-b-layout -o fast-b-place -o fast-synth))
+$(eval $(call check_step,fast_b-equiv,$(fast_b_ready),\
+  $$(STEP_MAKE) fast-b-equiv -o fast-b-layout -o fast-b-place -o fast-synth -o $$(FAST_SYNTH_DIR)/$$(TOP).v))
+$(eval $(call check_step,fast-pins-check,build-metal-views,$$(STEP_MAKE) fast-pins-check fast-pins-faults))
+$(eval $(call check_step,fast-spare-faults,build-fast-layout,$$(STEP_MAKE) fast-spare-faults))
+
+# Release 1.4's own scripts and proof, under make signoff-all
+ifdef SIGNOFF_ALL
 $(eval $(call check_step,fast-checks,$(fast_ready),\
   $$(POOLED_MAKE) -k fast-checks -o fast-views -o fast-layout -o fast-place -o fast-synth))
 $(eval $(call check_step,fast-equiv,$(fast_ready),\
   $$(STEP_MAKE) fast-equiv -o fast-layout -o fast-place -o fast-synth -o $$(FAST_SYNTH_DIR)/$$(TOP).v))
-$(eval $(call check_step,fast-pins-check,build-metal-views,$$(STEP_MAKE) fast-pins-check fast-pins-faults))
-$(eval $(call check_step,fast-spare-faults,build-fast-views,$$(STEP_MAKE) fast-spare-faults))
+endif
 
 # SCAN BUILDS
 # A scan build took 25 to 30 minutes on one core and held 9 GB. The steps
 # that make one (the own scripts of a hand-off level build theirs inside)
 # run one at a time.
-SCAN_STEPS := metal-checks fast-checks $(foreach level,$(OLDER_LEVELS),$(level)-scan-shift) \
+SCAN_STEPS := metal-checks fast_b-checks $(if $(SIGNOFF_ALL),fast-checks) $(foreach level,$(OLDER_LEVELS),$(level)-scan-shift) \
   $(foreach level,$(OLDER_LEVELS),$(level)-scan-shift-faults)
 $(call in_lanes,$(SCAN_LANES),$(SCAN_STEPS))
 
@@ -178,7 +191,10 @@ $(call in_lanes,$(SCAN_LANES),$(SCAN_STEPS))
 $(foreach level,$(OLDER_LEVELS),$(eval $(call check_step,$(level)-ir-feed,whole-$(level),\
   $$(STEP_MAKE) ir-feed $$($(level)_settings))))
 $(eval $(call check_step,metal-ir-feed,whole-metal,$$(STEP_MAKE) metal-ir-feed))
+$(eval $(call check_step,fast_b-ir-feed,whole-fast_b,$$(STEP_MAKE) fast-b-ir-feed))
+ifdef SIGNOFF_ALL
 $(eval $(call check_step,fast-ir-feed,whole-fast,$$(STEP_MAKE) fast-ir-feed))
+endif
 
 OWN_CHECK_STEPS = $(filter-out whole-% %-ir-feed,$(RELEASE_STEPS))
 
