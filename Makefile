@@ -191,7 +191,7 @@ spare-design-signoff: eco-sources
 # What CI runs
 check: model bench eco-bench-signoff eco-bench-faults spare-design-signoff metal-bench-signoff metal-bench-faults lanes lanes-faults synth equiv place equiv-place \
   fast-sdc-check fast-sdc-check-faults fast-bench-signoff fast-synth fast-equiv-place placed-checks floorplan-check fast-floorplan-check \
-  reset-x reset-x-faults slvt-share slvt-share-faults
+  reset-x reset-x-faults slvt-share slvt-share-faults fast-b-dont-use-check fast-b-dont-use-check-faults
 
 # The early checks of both grades and the crossings check take one or two
 # cores each for some ten minutes, so they run side by side once both

@@ -355,3 +355,42 @@ and bench run of the 1.2 GHz grade, and r17 its sign-off run.
      - The static drop takes each SRAM at its full-activity power, 3 and 5 mW at 1.12 GHz. At 1.2 GHz those values understate the SRAM power, and the drop reads low.
      - The locked limits of the 1.2 GHz grade scale the SRAM powers by 15/14, to 3.22 mW for ``fakeram_256x64`` and 5.36 mW for ``fakeram_256x128``.
      - Sign-off ``ir`` of ``signoff/aod_fast.toml`` and the drop at the M9 straps on the 1.4 database (``make fast-ir-feed``); run r17: 0.78% and 0.83% at sign-off, 0.75% and 0.79% at the M9 straps
+
+Release 1.5 change
+------------------
+
+Release 1.5 lays the 1.2 GHz grade out again as ``aod_fast_b``, with hold
+repaired where it arises and kept off the paths that setup needs. The cases
+RC-1 to RC-4 are the faults that such a layout can bring, each with its fix
+and the test or run that covers it. Run r19 is the census of release 1.4
+and the first recovered layouts, and r20 the sign-off of ``aod_fast_b``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - RC-1
+     - medium
+     - The global route stage's stock repair has the 15 ps hold margin and no setup margin, on its own parasitics. It can put hold buffers back on segments that setup needs, as in 1.4, and it holds setup at 0 ps in a timer that reads some 8 to 11 ps from sign-off, so a +20 ps goal fails. A hold endpoint that a setup guard blocks is first seen at sign-off.
+     - Both repairs that add hold buffers run under one guard (``fast_b/repair.tcl``): every clock's setup uncertainty is raised by the stage's margin (20 ps at the tree, 15 ps at global route, from the measured offsets), a hold buffer with a load under the margin behind it stops the run, and so does a hold endpoint left below 0. ``scripts/hold_census.tcl`` counts 1.4 and 1.5 over the same stages.
+     - ``make fast-census`` (1.4: 8,568) and ``make fast-b-census`` with its limit of 4,284, fault test ``make hold-census-faults`` (11 cases); the guard's lines in the stage logs (0 loads under the margin, no endpoint below 0); sign-off ``slack`` and ``goals`` of ``signoff/aod_fast_b.toml``; the flow's final report; runs r19 and r20
+   * - RC-2
+     - medium
+     - The platform's cell list bars the kit's hold buffers, so chains are of the smallest allowed buffer. Changing the list or ``flow/clock_post.tcl`` changes the platform copy and hook that 1.0 to 1.4 share and breaks their DEF records.
+     - The variant has its own list (``fast_b/dont_use.txt``, the platform's less HB2xp67 to HB4xp67), taken by its repairs only, and its own hooks, which call the shared ones. ``flow/`` and ``fast/`` are unchanged.
+     - ``make fast-b-dont-use-check`` and its fault test (6 cases); the DEF-record step of ``make signoff`` on 1.0 to 1.4; the router's check and sign-off ``drc`` and ``routing`` on the 1.5 database, which holds the kit's hold buffers; run r20
+   * - RC-3
+     - medium
+     - SRAM hold binds at FF, where the model's 50 ps is unchanged and the tree is 0.6 times as long. An offset set at SS, or against the drivers' mean, leaves about one buffer on each SRAM input.
+     - Each SRAM is clocked 50 ps at FF ahead of its earliest driving register (``fast_b/sram_offset.tcl``), with the offset derived in the floorplan document. Its SS cost is read against the register-to-SRAM setup slack.
+     - The table of SRAM arrivals against the earliest and mean drivers at SS and FF (``make fast-hold-reading`` and ``fast-b-hold-reading``), the census's SRAM-input class (177 in 1.4, 0 in 1.5), the register-to-SRAM setup slack at SS (+205.9 ps); runs r19 and r20
+   * - RC-4
+     - low
+     - A new chain order by clock arrival replaces the stitch's own code and can put a synchronizer's first stage at a chain end, which fails sign-off ``crossings``. CI reads the chains at global placement, but the shipped chains are made after the tree.
+     - The order keeps each chain's flops, first flop and last flop, and stops the run if a chain would end on a first stage. ``scripts/chain_check.py`` checks the count, lengths, one clock a chain and the chain ends on the final netlist and on the tree stage's netlist.
+     - ``make fast-b-chain-check`` and ``fast-b-chain-check-cts``, fault test ``make fast-b-chain-check-faults`` (7 cases, one a chain ending on ``u_cdc.u_sync_req.meta``); sign-off ``crossings`` of ``aod_fast_b``; scan shift through every chain; run r20

@@ -875,3 +875,175 @@ and sign-off gives +10.9 ps setup and +11.1 ps hold (r17). No register was
 moved to a macro pin and no RTL change was made. The limiting path is the
 channel store's block exponent (``u_sep.wdata`` to ``u_sep.bexp``), a
 leading-bit search over the 128-bit write word.
+
+1.2 GHz grade recovered (release 1.5)
+-------------------------------------
+
+Release 1.5 lays the 1.2 GHz grade out again as the level ``aod_fast_b``.
+The netlist, floorplan, pins, spare groups and placement are those of
+release 1.4 (the placed DEFs of the two variants are equal), and every
+change comes after the tree is built. ``fast_b/config.mk`` reads
+``fast/config.mk`` and adds its own clock tree hook, global route hook,
+margins and cell list, so ``flow/`` and ``fast/`` are unchanged and
+releases 1.0 to 1.4 rebuild to their recorded DEFs. ``make fast-b-layout``
+runs it in the flow's ``fast_b`` variant at 8 threads.
+
+Where the hold buffers went
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/hold_census.tcl`` counts the hold buffers of a database by the
+pin that each protects, following its output through further hold buffers
+to the loads, and by the first stage database that holds it. A buffer is a
+hold buffer if the repair named it (``hold*``) or its master is one of the
+kit's hold buffers. On release 1.4 (run r19) the census gives 8,568 hold
+buffers, 7,514 from the clock tree stage and 1,054 from the global route
+stage:
+
+.. list-table:: Hold buffers of release 1.4 by protected pin
+   :header-rows: 1
+
+   * - protected pin
+     - clock tree stage
+     - global route stage
+     - delay at FF (ns)
+   * - scan input (SI)
+     - 4,949
+     - 441
+     - 80.2
+   * - other register pin
+     - 271
+     - 188
+     - 6.4
+   * - SRAM input
+     - 127
+     - 50
+     - 2.8
+   * - logic feeding a register
+     - 1,680
+     - 369
+     - 28.7
+   * - several kinds, on a shared segment
+     - 487
+     - 6
+     - 6.5
+
+Scan hops take two thirds, SRAM inputs 2%. In 1.4 a hop between two flops
+of one leaf net needed a buffer in one case of eleven, and a hop between
+leaf nets almost always one (5,094 buffers on 5,396 such hops). The clock
+arrivals of the two ends differ by only ±3 ps there, so the cause is the
+early and late derates (0.95 and 1.05) on the part of the tree that the two
+flops do not share, which a hop inside one leaf net avoids. The work
+therefore went to the scan order first, then to the buffers' masters, and
+the SRAM offset came third.
+
+SRAM clock offset
+~~~~~~~~~~~~~~~~~
+
+The SRAMs ask 50 ps of hold on every input at every corner, and hold binds
+at FF. With a launch at the driving register's arrival ``A_d``, a
+clock-to-output ``c`` at FF, the early derate on both and the late derate
+on the SRAM's arrival ``A_s``, the stage's repair leaves a pin without a
+buffer when
+
+``0.95 (A_d + c) - 1.05 A_s - (50 + 8) >= 15``
+
+with the 8 ps hold uncertainty and the flow's 15 ps hold margin. For the
+earliest driver of a store (``A_d`` about 144 ps at FF in 1.4) and the
+shortest clock-to-output seen (27 ps), ``A_s`` must be 85 ps or less, 59 ps
+ahead. The reconvergence credit on the shared trunk is 3 to 9 ps, so the
+variant's post-tree step (``fast_b/sram_offset.tcl``) clocks each SRAM
+``SRAM_CLOCK_OFFSET = 50`` ps at FF ahead of the earliest register that
+drives its inputs. It moves the feed of the SRAM's clock buffer up the tree
+one level at a time until the SRAM is that early. The feeds stay trunk nets
+on M6 and M7. Levels step by 20 to 40 ps, so the SRAMs land 61 to 83 ps
+ahead of their earliest drivers on the routed database.
+
+.. list-table:: SRAM clock against its driving registers, routed (r19 for 1.4, r20 for 1.5)
+   :header-rows: 1
+
+   * - SRAMs
+     - 1.4 at SS, earliest / mean (ps)
+     - 1.5 at SS, earliest / mean (ps)
+     - 1.4 at FF, earliest / mean (ps)
+     - 1.5 at FF, earliest / mean (ps)
+   * - ``u_bsc.u_stv_m0``, ``m1``
+     - +35 / +24
+     - -109 / -120
+     - +17 / +11
+     - -61 / -67
+   * - ``u_cor.u_cal_m0`` to ``m2``
+     - +4 to +7 / +3 to +6
+     - -104 to -139 / -105 to -140
+     - 0 to +3 / -1 to +2
+     - -63 to -83 / -64 to -84
+   * - ``u_sep.u_store_r0_m0`` to ``r1_m3``
+     - -16 to +32 / -22 to +30
+     - -118 to -129 / -123 to -136
+     - -14 to +13 / -16 to +11
+     - -71 to -81 / -72 to -83
+
+The SS cost is about 1.7 times the FF offset. The tightest register-to-SRAM
+setup path (``u_bsc.u_stv_m1`` chip enable) keeps +205.9 ps at SS, against
++244.0 ps in 1.4, and the SRAM-to-register paths gain (+528.2 against
++395.5 ps). The SRAM outputs keep their hold because of the model's 196 ps
+clock-to-output, but the margin there falls from +126.6 to +23.0 ps at SS,
+and 437 hold buffers sit before read data registers (``u_cor.cal_word``,
+``u_cor.store_word`` and the lanes' ``cur_word``), 361 of them from the
+global route stage. The SRAM inputs need no buffer.
+
+Scan order on the tree
+~~~~~~~~~~~~~~~~~~~~~~
+
+The chains are stitched by location at global placement, as before, and
+ordered again once the tree stands (``fast_b/scan_order.tcl``). Every chain
+keeps its flops, its first flop and its last flop, so the chain count, the
+lengths, the clock domain of each chain and the ports' paths stay as they
+were, and the last flop is never a synchronizer's first stage (the step
+stops if one is). Between the ends the flops go by leaf net, from the latest
+clock arrival at FF to the earliest, and within a leaf net each goes to the
+nearest one left. Leaf nets whose arrivals fall within one 5 ps band are
+taken by the x of their first flop, alternating in direction from band to
+band.
+
+A strict order of arrival put 8,138 of the 9,317 hops inside a leaf net but
+stretched the hops from 28.9 to 76.5 mm of wire, and the hops between leaf
+nets still took about one buffer each. The 5 ps bands keep the same hops
+inside leaf nets and bring the wire down to 43.5 mm, for 258 more hold
+buffers and 0.1 mW less power (r20). The chain check
+(``scripts/chain_check.py``) runs on the final netlist, whose chains are
+the shipped ones, and on the tree stage's netlist.
+
+Hold repair
+~~~~~~~~~~~
+
+Both repairs that add hold buffers, in the clock tree stage and in the
+global route stage, run as ``guarded_repair`` (``fast_b/repair.tcl``):
+
+- The setup uncertainty of every clock is raised by the stage's setup
+  margin while the repair runs. The repair keeps setup at 0 or above in its
+  own timer, so it repairs setup to the margin and puts no hold buffer where
+  a load would fall below it.
+- After the repair, a hold buffer with a load behind it whose setup slack is
+  under the margin stops the run, and so does any hold endpoint left below
+  0 at either corner.
+- The port buffers are held for the repair. Left free, the hold repair made
+  a scan input's port buffer a HB2xp67, whose slew on the long input net
+  broke the 320 ps limit (r20).
+- The repair takes the platform's cell list less the kit's hold buffers
+  HB2xp67 to HB4xp67 (``fast_b/dont_use.txt``, checked by ``make
+  fast-b-dont-use-check``). Placement keeps the platform's list, since its
+  repair would take them as buffers, and that would change the shared
+  placement.
+
+The margins follow from the offset between each stage's timer and
+sign-off. In release 1.4 the global route stage ended at 0 ps and sign-off
+read +10.9 ps, and in the first 1.5 layout the stages read +36.4 ps (tree)
+and +30.2 ps (global route) against +48.0 ps at sign-off. With the timers
+8 to 18 ps below sign-off, a margin of 20 ps at the tree and 15 ps at global
+route gives the +20 ps goal at least 3 ps to spare.
+
+The hold margin stays at 15 ps. The kit's hold buffers give 19 to 56 ps a
+cell at FF against 10 to 21 ps for BUFx2, and the repair took 447 HB2xp67,
+72 HB3xp67 and 18 HB4xp67 beside 1,622 BUFx2. The routed 1.5 database
+shows no router marker and passes the sign-off DRC deck, so the kit's hold
+buffers are reached on every pin (r20).

@@ -94,7 +94,8 @@ are fixed before placement at the places that the release 1.3 final DEF
 gives them. Its sign-off holds ports, pins, pin order and outline to that
 DEF, and its abstract is compared with the release 1.3 one. The two grades
 therefore have the same outline (216.000 x 155.520 um), LEF footprint,
-ports, pin shapes and pin order.
+ports, pin shapes and pin order. Release 1.5 (``aod_fast_b``) is the
+1.2 GHz grade laid out again, and supersedes release 1.4 (below).
 
 Each grade must be used with its own views. Both folders hold the same
 file names (``aod.lef``, ``aod_ss.lib``, ``aod_tt.lib``, ``aod_ff.lib``,
@@ -112,8 +113,8 @@ file names (``aod.lef``, ``aod_ss.lib``, ``aod_tt.lib``, ``aod_ff.lib``,
      - ``views_metal/``
      - 1.12 GHz or slower (period 892.857 ps or longer)
    * - 1.2 GHz
-     - 1.4, ``aod_fast``
-     - ``views_fast/``
+     - 1.5, ``aod_fast_b``
+     - ``views_fast_b/``
      - 1.2 GHz or slower (period 833.33 ps or longer)
 
 To change a slot from one grade to the other, the chip team changes two
@@ -132,6 +133,37 @@ balanced to the mean arrivals in the header of the grade's own
 grade's). The static drop of the 1.2 GHz grade is analysed against the same
 3% target with each SRAM's full-activity power scaled by 15/14, to 3.22 mW
 for a 256x64 and 5.36 mW for a 256x128 macro.
+
+Release 1.5 (``aod_fast_b``) supersedes release 1.4 (``aod_fast``) as the
+1.2 GHz hand-off, in the same slot. It is a new layout of the same netlist
+and placement, with the same ports, pin shapes, pin order and outline, and
+its sign-off holds them to the release 1.3 final DEF as 1.4's did. A slot
+that holds 1.4 takes 1.5 by swapping every view for those in
+``views_fast_b/``. The 1.4 views in ``views_fast/`` stay in the repository
+for the record only and must not be used with the 1.5 layout. The 1.5
+layout clocks ``clk`` later inside the block, so the chip's tree must be
+balanced again to the header of ``views_fast_b/aod_func.sdc``:
+
+.. list-table:: Mean ``clk`` arrival at the block's registers, 1.2 GHz grade
+   :header-rows: 1
+
+   * - release
+     - SS (ps)
+     - FF (ps)
+   * - 1.4, ``views_fast/``
+     - 236.0
+     - 136.4
+   * - 1.5, ``views_fast_b/``
+     - 276.8
+     - 158.9
+
+The 40.8 ps more at SS come from the SRAM clocks: in 1.5 each SRAM is fed
+from higher up the block's tree, so that it is clocked 61 to 83 ps at FF
+(104 to 140 ps at SS) ahead of the earliest register that drives its
+inputs, and the longer feeds load the upper trunk. This is inside the block
+and is carried by its timing models, but a chip-level timing run that
+treats the SRAMs' clock as the registers' would be wrong. ``bus_clk`` and
+``rng_clk`` are within 3.4 ps of their 1.4 values.
 
 The views of the two grades must not be mixed. The 1.12 GHz timing models
 and SDCs describe a different layout from the 1.2 GHz one, and must not be

@@ -214,7 +214,7 @@ The block comes in two speed grades with different ``clk`` periods:
      - 1.3 (``aod_metal``)
      - 892.857 ps
    * - 1.2 GHz
-     - 1.4 (``aod_fast``)
+     - 1.5 (``aod_fast_b``), superseding 1.4 (``aod_fast``)
      - 833.33 ps
 
 The ports, pin shapes and pin order of the two grades are identical, and so

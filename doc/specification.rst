@@ -12,7 +12,7 @@ elevation, peak power and flags) leaves on a valid/ready port to the
 location engine.
 
 The block is one flat level, ``aod``, on ASAP7, with the core clock at
-1.12 GHz in release 1.3 and at 1.2 GHz in release 1.4 (see speed grades
+1.12 GHz in release 1.3 and at 1.2 GHz in releases 1.4 and 1.5 (see speed grades
 below). Ports, registers and the ring protocol are given in the interface
 specification, and the outline, macro plan, pins and grid in the floorplan
 document. This document gives the function, the number formats, the
@@ -545,7 +545,7 @@ Clocks and resets
      - contents
    * - ``clk``
      - 892.857 ps (1.12 GHz) in release 1.3, 833.33 ps (1.2 GHz) in
-       release 1.4
+       releases 1.4 and 1.5
      - the estimator and all 13 SRAMs
    * - ``bus_clk``
      - 1000 ps
@@ -600,13 +600,18 @@ The block is built in two speed grades of one function. Release 1.3
 (``aod_metal``) runs ``clk`` at 1.12 GHz. Release 1.4 (``aod_fast``) runs it
 at 1.2 GHz, for a chip variant whose receive path runs at 15 times the
 80 MHz sample rate. Release 1.4 is a new layout from synthesis, not an ECO.
+Release 1.5 (``aod_fast_b``) lays the 1.2 GHz grade out again from the
+release 1.4 netlist and placement, with its hold repaired differently, and
+supersedes release 1.4 as that grade's hand-off. Its function, RTL,
+constraints and cycle counts are those of release 1.4, unchanged, so this
+section holds for both.
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - 1.12 GHz grade (release 1.3)
-     - 1.2 GHz grade (release 1.4)
+     - 1.2 GHz grade (release 1.5)
    * - ``clk`` period
      - 892.857 ps
      - 833.33 ps
@@ -620,10 +625,11 @@ at 1.2 GHz, for a chip variant whose receive path runs at 15 times the
      - 3.22 mW and 5.36 mW, the 1.12 GHz values scaled by 15/14
    * - layout
      - metal ECO on the release 1.2 database
-     - new layout from synthesis of the release 1.3 RTL
+     - new layout of the release 1.4 netlist and placement, which release
+       1.4 synthesized from the release 1.3 RTL
    * - hand-off views
      - ``views_metal/``
-     - ``views_fast/``
+     - ``views_fast_b/``
 
 The timing views at SS, TT and FF, the hand-off SDCs and the inside of the
 layout (placement, routing, cell count and SLVT share) differ as well. The
@@ -645,7 +651,7 @@ release 1.2 (15 spares and one tie cell a group), so that it can take a
 metal-only change as release 1.3 did.
 
 The chip must run ``clk`` at 1.12 GHz or slower with release 1.3 and at
-1.2 GHz or slower with release 1.4. Each grade is timed with its own views
+1.2 GHz or slower with release 1.5. Each grade is timed with its own views
 only (integration notes, speed grades).
 
 Modes and test
