@@ -21,3 +21,5 @@ export REPAIR_DONT_USE_CELLS := $(strip $(file <$(FAST_B_DIR)/dont_use.txt))
 # The global route's own repair runs under the same guard.
 export PRE_GLOBAL_ROUTE_TCL = $(FAST_B_DIR)/route_pre.tcl
 export GRT_SETUP_MARGIN = 15
+# SLVT cells return to LVT while setup keeps 15 ps over that margin.
+export SLVT_RECOVERY_FLOOR = 15

@@ -63,7 +63,7 @@ FAST_B_CHECK_SETTINGS = $(FAST_B_VIEW_SETTINGS) CHECKS_DIR=$(FAST_B_CHECKS) CHEC
   IR_DIR=$(FAST_B_CHECKS)/ir_feed FAST_LEF=build/flow/views_fast_b/aod.lef
 
 .PHONY: fast-b-checks fast-b-chains fast-b-chains-faults fast-b-route-checks-faults fast-b-reach fast-b-reach-faults \
-  fast-b-pins-final fast-b-ir-feed
+  fast-b-pins-final fast-b-slvt-goal fast-b-ir-feed
 fast-b-chains: fast-b-layout
 	@mkdir -p $(FAST_B_CHECKS)
 	python3 scripts/chain_report.py $(FAST_B_RESULTS)/6_final.v $(FAST_B_CHECKS)/scan_chains.rpt
@@ -85,10 +85,14 @@ fast-b-route-checks-faults:
 fast-b-pins-final:
 	python3 scripts/pin_compare.py def $(FAST_B_RESULTS)/6_final.def $(FAST_PINS_TABLE) --status FIXED
 
+# SLVT at or below release 1.4's share
+fast-b-slvt-goal:
+	@python3 scripts/slvt_share.py $(FAST_B_RESULTS)/6_final.v --limit 17.2
+
 fast-b-checks: fast-b-views fast-b-chains fast-handoff-constraints
 	$(MAKE) -k checks checks-faults handoff-check model-check abstract-check views-repeat views-faults \
 	  fast-b-chains-faults fast-b-route-checks-faults fast-b-reach fast-b-reach-faults fast-pin-compare \
-	  fast-pin-compare-faults fast-b-pins-final fast-sdc-check fast-sdc-check-faults fast-lanes \
+	  fast-pin-compare-faults fast-b-pins-final fast-b-slvt-goal fast-sdc-check fast-sdc-check-faults fast-lanes \
 	  fast-b-census hold-census-faults fast-b-chain-check fast-b-chain-check-faults fast-b-dont-use-check \
 	  fast-b-dont-use-check-faults $(FAST_B_CHECK_SETTINGS)
 	$(MAKE) -f flow/flow.mk reserved-drc $(FAST_B_VIEW_SETTINGS)

@@ -49,11 +49,72 @@ proc loads_behind {inst} {
   return $loads
 }
 
+# SLVT RECOVERY
+# SLVT cells go back to their LVT twins where setup can spare it, in order
+# of slack from the most down, in chunks. A chunk that takes the worst slack
+# below the floor (over the margin, while the uncertainty is raised) is put
+# back and tried again in halves, down to 8 cells, which are then left as
+# they are. Down to the margin itself, the final report read -1.2 ps.
+proc slvt_recovery {stage floor} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set candidates {}
+  set total 0
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match *_ASAP7_75t_SL $master]} {
+      continue
+    }
+    incr total
+    set twin [$db findMaster [string range $master 0 end-2]L]
+    if {[$inst isDoNotTouch] || $twin eq "NULL"} {
+      continue
+    }
+    set slack 1e9
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+        set value [get_property [get_pins [$inst getName]/[[$pin getMTerm] getName]] slack_max]
+        if {$value ne "INF" && $value < $slack} {
+          set slack $value
+        }
+      }
+    }
+    if {$slack >= $floor + 5} {
+      lappend candidates [list [$inst getName] $slack $master [$twin getName]]
+    }
+  }
+  set candidates [lsort -real -decreasing -index 1 $candidates]
+  set swapped 0
+  set index 0
+  set chunk 512
+  while {$index < [llength $candidates]} {
+    set part [lrange $candidates $index [expr {$index + $chunk - 1}]]
+    foreach entry $part {
+      replace_cell [get_cells [lindex $entry 0]] [lindex $entry 3]
+    }
+    if {[worst_slack -max] >= $floor} {
+      incr swapped [llength $part]
+      incr index [llength $part]
+      continue
+    }
+    foreach entry $part {
+      replace_cell [get_cells [lindex $entry 0]] [lindex $entry 2]
+    }
+    if {$chunk > 8} {
+      set chunk [expr {$chunk / 2}]
+    } else {
+      incr index [llength $part]
+      set chunk 64
+    }
+  }
+  utl::info FLW 1509 "$stage: $swapped of $total SLVT cells back to LVT, [llength $candidates] tried."
+}
+
 # GUARDED REPAIR
 # The hold repair keeps setup slack at 0 or above in the stage's timer. The
 # setup uncertainty of every clock is raised by the margin while it runs, so
 # that 0 there is the margin, for setup repair and hold guard alike.
-proc guarded_repair {margin stage} {
+proc guarded_repair {margin stage {recovery_floor ""}} {
   # Port buffers keep their masters. Hold repair once made a scan input's
   # buffer a HB2xp67, whose slew on the long net then broke the limit.
   set port_buffers {}
@@ -78,6 +139,9 @@ proc guarded_repair {margin stage} {
     set_clock_uncertainty -setup [expr {$value + $margin}] [get_clocks $clock]
   }
   repair_timing -setup_margin 0 -hold_margin $::env(HOLD_SLACK_MARGIN) -repair_tns 100 -verbose
+  if {$recovery_floor ne ""} {
+    slvt_recovery $stage $recovery_floor
+  }
 
   # HOLD BUFFERS ON SHARED SEGMENTS
   # A load that has less setup slack than the margin must not sit behind a

@@ -2,9 +2,9 @@
 # Port delays count from the register clock pin nearest each clock's mean arrival at SS and FF together.
 
 # MEAN CLOCK ARRIVAL (ps)
-# bus_clk: SS 170.39, FF 101.91
-# clk: SS 276.78, FF 158.94
-# rng_clk: SS 149.88, FF 91.17
+# bus_clk: SS 170.66, FF 102.04
+# clk: SS 276.42, FF 158.65
+# rng_clk: SS 150.14, FF 91.37
 
 
 create_clock -name clk -period 833.33 [get_ports clk]
@@ -39,16 +39,16 @@ set_timing_derate -early -cell_delay 0.9 [get_lib_cells {*/fakeram_256x128 */fak
 set_timing_derate -late -cell_delay 1.1 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
 
 # FFT STREAM (clk)
-set_input_delay -clock clk -reference_pin [get_pins {u_cov.g_bank[0].g_word[5].word[20]$_DFF_P_/CLK}] -max 400 [get_ports {fft_valid fft_bin[*] fft_sym[*] fft_tone[*]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_cov.g_bank[0].g_word[5].word[20]$_DFF_P_/CLK}] -min 0 [get_ports {fft_valid fft_bin[*] fft_sym[*] fft_tone[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_cov.g_bank[0].g_word[5].word[20]$_DFF_P_/CLK}] -max 400 [get_ports fft_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_cov.g_bank[0].g_word[5].word[20]$_DFF_P_/CLK}] -min 0 [get_ports fft_ready]
+set_input_delay -clock clk -reference_pin [get_pins {u_bsc.u_lane[1].u_core.next_word[78]$_DFF_P_/CLK}] -max 400 [get_ports {fft_valid fft_bin[*] fft_sym[*] fft_tone[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_bsc.u_lane[1].u_core.next_word[78]$_DFF_P_/CLK}] -min 0 [get_ports {fft_valid fft_bin[*] fft_sym[*] fft_tone[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_bsc.u_lane[1].u_core.next_word[78]$_DFF_P_/CLK}] -max 400 [get_ports fft_ready]
+set_output_delay -clock clk -reference_pin [get_pins {u_bsc.u_lane[1].u_core.next_word[78]$_DFF_P_/CLK}] -min 0 [get_ports fft_ready]
 
 # RESULT PORT (clk)
-set_input_delay -clock clk -reference_pin [get_pins {u_cov.g_bank[0].g_word[5].word[20]$_DFF_P_/CLK}] -max 360 [get_ports res_ready]
-set_input_delay -clock clk -reference_pin [get_pins {u_cov.g_bank[0].g_word[5].word[20]$_DFF_P_/CLK}] -min 0 [get_ports res_ready]
-set_output_delay -clock clk -reference_pin [get_pins {u_cov.g_bank[0].g_word[5].word[20]$_DFF_P_/CLK}] -max 360 [get_ports {res_valid res_az[*] res_el[*] res_flags[*] res_pwr_exp[*] res_pwr_man[*]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_cov.g_bank[0].g_word[5].word[20]$_DFF_P_/CLK}] -min 0 [get_ports {res_valid res_az[*] res_el[*] res_flags[*] res_pwr_exp[*] res_pwr_man[*]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_bsc.u_lane[1].u_core.next_word[78]$_DFF_P_/CLK}] -max 360 [get_ports res_ready]
+set_input_delay -clock clk -reference_pin [get_pins {u_bsc.u_lane[1].u_core.next_word[78]$_DFF_P_/CLK}] -min 0 [get_ports res_ready]
+set_output_delay -clock clk -reference_pin [get_pins {u_bsc.u_lane[1].u_core.next_word[78]$_DFF_P_/CLK}] -max 360 [get_ports {res_valid res_az[*] res_el[*] res_flags[*] res_pwr_exp[*] res_pwr_man[*]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_bsc.u_lane[1].u_core.next_word[78]$_DFF_P_/CLK}] -min 0 [get_ports {res_valid res_az[*] res_el[*] res_flags[*] res_pwr_exp[*] res_pwr_man[*]}]
 
 # PASS-THROUGH BUS (bus_clk)
 set_input_delay -clock bus_clk -reference_pin [get_pins {u_pt.bus_o_data[95]$_DFFE_PP_/CLK}] -max 500 [get_ports {bus_i_valid bus_i_data[*]}]
@@ -57,10 +57,10 @@ set_output_delay -clock bus_clk -reference_pin [get_pins {u_pt.bus_o_data[95]$_D
 set_output_delay -clock bus_clk -reference_pin [get_pins {u_pt.bus_o_data[95]$_DFFE_PP_/CLK}] -min 0 [get_ports {bus_o_valid bus_o_data[*]}]
 
 # RING (rng_clk)
-set_input_delay -clock rng_clk -reference_pin [get_pins {u_ring.g_word[7].word[1]$_DFFE_PP_/CLK}] -max 5000 [get_ports {rng_i_valid rng_i_data[*]}]
-set_input_delay -clock rng_clk -reference_pin [get_pins {u_ring.g_word[7].word[1]$_DFFE_PP_/CLK}] -min 0 [get_ports {rng_i_valid rng_i_data[*]}]
-set_output_delay -clock rng_clk -reference_pin [get_pins {u_ring.g_word[7].word[1]$_DFFE_PP_/CLK}] -max 5000 [get_ports {rng_o_valid rng_o_data[*]}]
-set_output_delay -clock rng_clk -reference_pin [get_pins {u_ring.g_word[7].word[1]$_DFFE_PP_/CLK}] -min 0 [get_ports {rng_o_valid rng_o_data[*]}]
+set_input_delay -clock rng_clk -reference_pin [get_pins {u_ring.g_word[7].word[6]$_DFFE_PP_/CLK}] -max 5000 [get_ports {rng_i_valid rng_i_data[*]}]
+set_input_delay -clock rng_clk -reference_pin [get_pins {u_ring.g_word[7].word[6]$_DFFE_PP_/CLK}] -min 0 [get_ports {rng_i_valid rng_i_data[*]}]
+set_output_delay -clock rng_clk -reference_pin [get_pins {u_ring.g_word[7].word[6]$_DFFE_PP_/CLK}] -max 5000 [get_ports {rng_o_valid rng_o_data[*]}]
+set_output_delay -clock rng_clk -reference_pin [get_pins {u_ring.g_word[7].word[6]$_DFFE_PP_/CLK}] -min 0 [get_ports {rng_o_valid rng_o_data[*]}]
 
 # SCAN PORTS
 # Scan inputs, not read in functional mode

@@ -2,9 +2,9 @@
 # Port delays count from the register clock pin nearest each clock's mean arrival at SS and FF together.
 
 # MEAN CLOCK ARRIVAL (ps)
-# bus_clk: SS 170.39, FF 101.91
-# clk: SS 276.78, FF 158.94
-# rng_clk: SS 149.88, FF 91.17
+# bus_clk: SS 170.66, FF 102.04
+# clk: SS 276.42, FF 158.65
+# rng_clk: SS 150.14, FF 91.37
 
 # CLOCKS
 create_clock -name clk -period 10000 [get_ports clk]
@@ -37,10 +37,10 @@ set_timing_derate -early -cell_delay 0.9 [get_lib_cells {*/fakeram_256x128 */fak
 set_timing_derate -late -cell_delay 1.1 [get_lib_cells {*/fakeram_256x128 */fakeram_256x64}]
 
 # SCAN PORTS (clk)
-set_input_delay -clock clk -reference_pin [get_pins {u_cov.g_bank[0].g_word[5].word[20]$_DFF_P_/CLK}] -max 5000 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
-set_input_delay -clock clk -reference_pin [get_pins {u_cov.g_bank[0].g_word[5].word[20]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_cov.g_bank[0].g_word[5].word[20]$_DFF_P_/CLK}] -max 5000 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
-set_output_delay -clock clk -reference_pin [get_pins {u_cov.g_bank[0].g_word[5].word[20]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_bsc.u_lane[1].u_core.next_word[78]$_DFF_P_/CLK}] -max 5000 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
+set_input_delay -clock clk -reference_pin [get_pins {u_bsc.u_lane[1].u_core.next_word[78]$_DFF_P_/CLK}] -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_bsc.u_lane[1].u_core.next_word[78]$_DFF_P_/CLK}] -max 5000 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
+set_output_delay -clock clk -reference_pin [get_pins {u_bsc.u_lane[1].u_core.next_word[78]$_DFF_P_/CLK}] -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
 
 # SCAN PORTS (bus_clk)
 set_input_delay -clock bus_clk -reference_pin [get_pins {u_pt.bus_o_data[95]$_DFFE_PP_/CLK}] -max 5000 [get_ports {scan_in[14]}]
@@ -49,19 +49,19 @@ set_output_delay -clock bus_clk -reference_pin [get_pins {u_pt.bus_o_data[95]$_D
 set_output_delay -clock bus_clk -reference_pin [get_pins {u_pt.bus_o_data[95]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[14]}]
 
 # SCAN PORTS (rng_clk)
-set_input_delay -clock rng_clk -reference_pin [get_pins {u_ring.g_word[7].word[1]$_DFFE_PP_/CLK}] -max 5000 [get_ports {scan_in[15]}]
-set_input_delay -clock rng_clk -reference_pin [get_pins {u_ring.g_word[7].word[1]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[15]}]
-set_output_delay -clock rng_clk -reference_pin [get_pins {u_ring.g_word[7].word[1]$_DFFE_PP_/CLK}] -max 5000 [get_ports {scan_out[15]}]
-set_output_delay -clock rng_clk -reference_pin [get_pins {u_ring.g_word[7].word[1]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[15]}]
+set_input_delay -clock rng_clk -reference_pin [get_pins {u_ring.g_word[7].word[6]$_DFFE_PP_/CLK}] -max 5000 [get_ports {scan_in[15]}]
+set_input_delay -clock rng_clk -reference_pin [get_pins {u_ring.g_word[7].word[6]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_in[15]}]
+set_output_delay -clock rng_clk -reference_pin [get_pins {u_ring.g_word[7].word[6]$_DFFE_PP_/CLK}] -max 5000 [get_ports {scan_out[15]}]
+set_output_delay -clock rng_clk -reference_pin [get_pins {u_ring.g_word[7].word[6]$_DFFE_PP_/CLK}] -min 0 [get_ports {scan_out[15]}]
 
 # SCAN ENABLE
 # scan_en reaches all three domains, so it is timed against each clock.
-set_input_delay -clock clk -reference_pin [get_pins {u_cov.g_bank[0].g_word[5].word[20]$_DFF_P_/CLK}] -max 5000 -add_delay [get_ports scan_en]
-set_input_delay -clock clk -reference_pin [get_pins {u_cov.g_bank[0].g_word[5].word[20]$_DFF_P_/CLK}] -min 0 -add_delay [get_ports scan_en]
+set_input_delay -clock clk -reference_pin [get_pins {u_bsc.u_lane[1].u_core.next_word[78]$_DFF_P_/CLK}] -max 5000 -add_delay [get_ports scan_en]
+set_input_delay -clock clk -reference_pin [get_pins {u_bsc.u_lane[1].u_core.next_word[78]$_DFF_P_/CLK}] -min 0 -add_delay [get_ports scan_en]
 set_input_delay -clock bus_clk -reference_pin [get_pins {u_pt.bus_o_data[95]$_DFFE_PP_/CLK}] -max 5000 -add_delay [get_ports scan_en]
 set_input_delay -clock bus_clk -reference_pin [get_pins {u_pt.bus_o_data[95]$_DFFE_PP_/CLK}] -min 0 -add_delay [get_ports scan_en]
-set_input_delay -clock rng_clk -reference_pin [get_pins {u_ring.g_word[7].word[1]$_DFFE_PP_/CLK}] -max 5000 -add_delay [get_ports scan_en]
-set_input_delay -clock rng_clk -reference_pin [get_pins {u_ring.g_word[7].word[1]$_DFFE_PP_/CLK}] -min 0 -add_delay [get_ports scan_en]
+set_input_delay -clock rng_clk -reference_pin [get_pins {u_ring.g_word[7].word[6]$_DFFE_PP_/CLK}] -max 5000 -add_delay [get_ports scan_en]
+set_input_delay -clock rng_clk -reference_pin [get_pins {u_ring.g_word[7].word[6]$_DFFE_PP_/CLK}] -min 0 -add_delay [get_ports scan_en]
 
 # FUNCTIONAL PORTS
 # The tester holds the functional inputs and ignores the outputs while the
