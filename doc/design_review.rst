@@ -388,7 +388,7 @@ and the first recovered layouts, and r20 the sign-off of ``aod_fast_b``.
      - medium
      - SRAM hold binds at FF, where the model's 50 ps is unchanged and the tree is 0.6 times as long. An offset set at SS, or against the drivers' mean, leaves about one buffer on each SRAM input.
      - Each SRAM is clocked 50 ps at FF ahead of its earliest driving register (``fast_b/sram_offset.tcl``), with the offset derived in the floorplan document. Its SS cost is read against the register-to-SRAM setup slack.
-     - The table of SRAM arrivals against the earliest and mean drivers at SS and FF (``make fast-hold-reading`` and ``fast-b-hold-reading``), the census's SRAM-input class (177 in 1.4, 0 in 1.5), the register-to-SRAM setup slack at SS (+205.9 ps); runs r19 and r20
+     - The table of SRAM arrivals against the earliest and mean drivers at SS and FF (``make fast-hold-reading`` and ``fast-b-hold-reading``), the census's SRAM-input class (177 in 1.4, 0 in 1.5), the register-to-SRAM setup slack at SS (+171.2 ps); runs r19 and r20
    * - RC-4
      - low
      - A new chain order by clock arrival replaces the stitch's own code and can put a synchronizer's first stage at a chain end, which fails sign-off ``crossings``. CI reads the chains at global placement, but the shipped chains are made after the tree.

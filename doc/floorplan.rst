@@ -978,15 +978,15 @@ ahead of their earliest drivers on the routed database.
      - -63 to -83 / -64 to -84
    * - ``u_sep.u_store_r0_m0`` to ``r1_m3``
      - -16 to +32 / -22 to +30
-     - -118 to -129 / -123 to -136
+     - -118 to -128 / -123 to -136
      - -14 to +13 / -16 to +11
      - -71 to -81 / -72 to -83
 
 The SS cost is about 1.7 times the FF offset. The tightest register-to-SRAM
-setup path (``u_bsc.u_stv_m1`` chip enable) keeps +205.9 ps at SS, against
-+244.0 ps in 1.4, and the SRAM-to-register paths gain (+528.2 against
+setup path (``u_bsc.u_stv_m1`` chip enable) keeps +171.2 ps at SS, against
++244.0 ps in 1.4, and the SRAM-to-register paths gain (+527.6 against
 +395.5 ps). The SRAM outputs keep their hold because of the model's 196 ps
-clock-to-output, but the margin there falls from +126.6 to +23.0 ps at SS,
+clock-to-output, but the margin there falls from +126.6 to +24.0 ps at SS,
 and 437 hold buffers sit before read data registers (``u_cor.cal_word``,
 ``u_cor.store_word`` and the lanes' ``cur_word``), 361 of them from the
 global route stage. The SRAM inputs need no buffer.
@@ -1009,7 +1009,7 @@ A strict order of arrival put 8,138 of the 9,317 hops inside a leaf net but
 stretched the hops from 28.9 to 76.5 mm of wire, and the hops between leaf
 nets still took about one buffer each. The 5 ps bands keep the same hops
 inside leaf nets and bring the wire down to 43.5 mm, for 258 more hold
-buffers and 0.1 mW less power (r20). The chain check
+buffers and 0.1 mW less power (r19). The chain check
 (``scripts/chain_check.py``) runs on the final netlist, whose chains are
 the shipped ones, and on the tree stage's netlist.
 
@@ -1028,7 +1028,7 @@ global route stage, run as ``guarded_repair`` (``fast_b/repair.tcl``):
   0 at either corner.
 - The port buffers are held for the repair. Left free, the hold repair made
   a scan input's port buffer a HB2xp67, whose slew on the long input net
-  broke the 320 ps limit (r20).
+  broke the 320 ps limit (r19).
 - The repair takes the platform's cell list less the kit's hold buffers
   HB2xp67 to HB4xp67 (``fast_b/dont_use.txt``, checked by ``make
   fast-b-dont-use-check``). Placement keeps the platform's list, since its
@@ -1041,6 +1041,18 @@ read +10.9 ps, and in the first 1.5 layout the stages read +36.4 ps (tree)
 and +30.2 ps (global route) against +48.0 ps at sign-off. With the timers
 8 to 18 ps below sign-off, a margin of 20 ps at the tree and 15 ps at global
 route gives the +20 ps goal at least 3 ps to spare.
+
+The guarded repair and the offset left more SLVT cells than release 1.4
+had, on fewer cells: 9,905 of 46,556 (21.3%) against 9,066 of 52,582
+(17.2%). In the global route stage, once the repair is done and while the
+uncertainty is still raised, the SLVT cells go back to their LVT twins in
+order of slack, in chunks checked against the worst slack
+(``slvt_recovery`` in ``fast_b/repair.tcl``). The floor is
+``SLVT_RECOVERY_FLOOR = 15`` ps over the stage's margin. Down to the margin
+itself, 6,144 cells went back but the final report read -1.2 ps; with the
+floor, 5,072 go back, the share falls to 10.4% (4,833 cells), the power to
+99.53 mW, and sign-off reads +29.7 ps (r20). ``make fast-b-slvt-goal``
+checks the share against 17.2%.
 
 The hold margin stays at 15 ps. The kit's hold buffers give 19 to 56 ps a
 cell at FF against 10 to 21 ps for BUFx2, and the repair took 447 HB2xp67,

@@ -93,7 +93,7 @@ fast-b-checks: fast-b-views fast-b-chains fast-handoff-constraints
 	$(MAKE) -k checks checks-faults handoff-check model-check abstract-check views-repeat views-faults \
 	  fast-b-chains-faults fast-b-route-checks-faults fast-b-reach fast-b-reach-faults fast-pin-compare \
 	  fast-pin-compare-faults fast-b-pins-final fast-b-slvt-goal fast-sdc-check fast-sdc-check-faults fast-lanes \
-	  fast-b-census hold-census-faults fast-b-chain-check fast-b-chain-check-faults fast-b-dont-use-check \
+	  fast-b-census hold-census-faults fast-b-chain-check fast-b-chain-check-cts fast-b-chain-check-faults fast-b-dont-use-check \
 	  fast-b-dont-use-check-faults $(FAST_B_CHECK_SETTINGS)
 	$(MAKE) -f flow/flow.mk reserved-drc $(FAST_B_VIEW_SETTINGS)
 

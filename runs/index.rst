@@ -208,18 +208,39 @@ fill and macros.
      - 0
      - 52,569 and 52,351
      - 8,074.6 and 8,051.6
+   * - r19 census of 1.4, recovered 1.2 GHz layouts 1 to 8 (``fast_b``, own census and slack runs of the sign-off command)
+     - routed, GDS
+     - 0 (+29.7 to +48.1, sign-off, layouts 1, 2, 5 and 8)
+     - 0
+     - +11.6 to +12.2 (FF)
+     - 1 or 2 edges at global route
+     - 0
+     - 46,319 to 46,543
+     - 7,562.2 to 7,579.1
+   * - r20 release 1.5 database, layout 8 of r19 (sign-off, SIGNOFF PASS ``aod_fast_b``)
+     - routed, GDS, views
+     - 0 (+29.7)
+     - 0
+     - +12.0 (FF, both modes)
+     - 1 edge at global route
+     - 0
+     - 46,543
+     - 7,579.1
 
 Records: ``r01_trial_three_lanes.rst``, ``r02_four_lanes_scan.rst``,
 ``r03_routing.rst``, ``r04_first_signoff.rst``, ``r05_signoff_pass.rst``,
 ``r06_clock_trunks.rst``, ``r07_frozen_rtl.rst``, ``r08_closure.rst``,
 ``r09_release.rst``, ``r10_eco.rst``, ``r11_release.rst``, ``r12_spare.rst``, ``r13_release.rst``, ``r14_metal.rst``, ``r15_release.rst``,
-``r16_fast_placement.rst``, ``r17_fast_signoff.rst``, ``r18_release.rst`` and, for the
+``r16_fast_placement.rst``, ``r17_fast_signoff.rst``, ``r18_release.rst``,
+``r19_fast_b_census.rst``, ``r20_fast_b_signoff.rst`` and, for the
 testbench,
 ``b01_mutants.rst``. From r03 on the slacks come from extracted parasitics:
 the flow's final report, or the sign-off run where the row says so.
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run
 of each configuration (``aod`` from r08, ``aod_eco`` from r10, ``aod_spare``
-from r12, ``aod_metal`` from r14, ``aod_fast`` from r17).
+from r12, ``aod_metal`` from r14, ``aod_fast`` from r17, ``aod_fast_b``
+from r20).
 ``aod_routed.png`` is the routed layout of r08, which r09 released;
 ``r14_metal_region.png`` the region of the release 1.3 ECO (r14);
-``r17_fast_routed.png`` the 1.2 GHz layout of r17.
+``r17_fast_routed.png`` the 1.2 GHz layout of r17;
+``r20_fast_b_routed.png`` the recovered 1.2 GHz layout of r20.

@@ -4,7 +4,7 @@ r19: hold census of release 1.4 and the first recovered layouts
 Release 1.5 lays the 1.2 GHz grade out again as ``aod_fast_b``. Before any
 change we counted where release 1.4's hold buffers went and read its worst
 paths and SRAM clocks. This record then covers the layouts that led to the
-one signed off in r20. Every layout shares the release 1.4 netlist and
+one signed off in r20 (layout 8). Every layout shares the release 1.4 netlist and
 placement (commit d2693bb and after), and all ran at 8 threads unless a row
 says otherwise.
 
@@ -125,7 +125,7 @@ Recovered layouts
      - 43.5
      - +48.1 / +12.2
      - 99.703
-     - every goal met, signed off in r20
+     - every goal but SLVT met; 21.3% SLVT against 1.4's 17.2%
    * - 6
      - as 5, power recovery in the global route repair
      - 2,159
@@ -133,10 +133,27 @@ Recovered layouts
      - not run
      - not run
      - rebuilt 183 cones of logic and resized nothing; dropped
+   * - 7
+     - as 5, SLVT cells back to LVT in the global route stage down to its margin
+     - 2,159
+     - 43.5
+     - not run
+     - not run
+     - 6,144 of 9,905 cells back; final report -1.2 ps, below the 0 ps goal
+   * - 8
+     - as 7, with a floor 15 ps over the margin
+     - 2,159 (1,470 + 689)
+     - 43.5
+     - +29.7 / +12.0
+     - 99.527
+     - 5,072 back, SLVT 10.4%; every goal met, signed off in r20
 
-Sign-off figures of layouts 1, 2 and 5 come from ``signoff run
-signoff/aod_fast_b.toml --only slack,electrical`` (with ``power`` for 2 and
-5). The 1.4 hop wire was 28.9 mm.
+Sign-off figures of layouts 1, 2, 5 and 8 come from ``signoff run
+signoff/aod_fast_b.toml --only slack,electrical`` (with ``power`` for 2, 5
+and 8). A whole run on layout 5 (commit 14a3b17) also gave ``SIGNOFF PASS
+aod_fast_b: 30 passed``, but its SLVT share, an own check, was 21.3%
+against the 17.2% of release 1.4, so it was not kept. The 1.4 hop wire was
+28.9 mm.
 
 In layout 2 the power was 0.027 mW over 1.4's. By the instance table of the
 power run, the logic and flops rose by 0.20 mW and the hold buffers fell by
@@ -151,18 +168,19 @@ Layout 3 was run at 4 threads, which gives another placement,
 so its lower count cannot be credited to the smaller offset. The derived
 offset of 50 ps stayed. A comparison at 8 threads was not run.
 
-What limits layout 5
+What limits layout 8
 --------------------
 
 - Setup: none of the 20 worst paths at SS carries a hold buffer. The worst
-  is lane 1's product (``u_bsc.rn_im_q[2]`` to ``prod_im[29]``), +39.6 ps in
-  the router's timer and +48.1 ps at sign-off, so the timer reads 8.5 ps
-  low.
+  is lane 1's ``u_im`` (``aj_im[7]`` to ``u_im[14]``), +22.2 ps in the
+  router's timer and +29.7 ps at sign-off, so the timer reads 7.5 ps low.
+  The SLVT recovery took it there from +48.1 ps at sign-off.
 - Hold buffers: 1,230 on scan inputs, 1,023 of them from the tree stage and
   most on hops between leaf nets; 437 before SRAM read data registers,
   which the SRAM offset costs; 94 on ``u_sep.bin1``.
 - The SRAM clocks, fed from higher up, load the upper trunk, and the mean
   ``clk`` arrival rose from 236.0 to 276.8 ps at SS.
+- The hand-off SDC check (own script) fails by up to 0.40 ps: r20.
 
 Not run or not kept: the offset at 8 threads with other values; a tap
 buffer beside the trunk for each SRAM feed, which would keep the long SRAM

@@ -56,6 +56,25 @@ aod_fast,setup_slack_ns,0.010945
 aod_fast,synth_cells,38777
 aod_fast,timed_endpoints,49968
 aod_fast,wire_length_um,444603
+aod_fast_b,bench_beamscan_cycles,4608
+aod_fast_b,bench_estimate_cycles,13558
+aod_fast_b,bench_lanes,4
+aod_fast_b,bench_ndp_start_ns,139141
+aod_fast_b,bench_result_end_ns,153719
+aod_fast_b,cell_area_um2,7579.12
+aod_fast_b,core_area_um2,32006
+aod_fast_b,die_area_um2,33592.3
+aod_fast_b,estimate_cycles_at_3_lanes,15094
+aod_fast_b,excepted_endpoints,21705
+aod_fast_b,exceptions,27
+aod_fast_b,hold_slack_ns,0.011985
+aod_fast_b,max_delays_ns,11.8333
+aod_fast_b,period_ns,0.83333
+aod_fast_b,power_mw,99.5272
+aod_fast_b,setup_slack_ns,0.029657
+aod_fast_b,synth_cells,38777
+aod_fast_b,timed_endpoints,49968
+aod_fast_b,wire_length_um,460758
 aod_metal,bench_beamscan_cycles,4608
 aod_metal,bench_estimate_cycles,13558
 aod_metal,bench_lanes,4
