@@ -127,12 +127,23 @@ steps after it:
   abstract check and views repeat: all pass.
 - The hand-off SDC check fails (below), and so does the one case of its
   fault test that needs the good views to pass first.
+- The drop at the M9 straps with this run's power (``make
+  fast-b-ir-feed``, 15 minutes): 5.23 mV (0.75%) on VDD and 6.07 mV (0.87%)
+  on VSS at TT, and its fault test, 14 of 14.
 - Equivalence of the final netlist with the release 1.3 RTL: EQUIVALENT.
 - The trial of the spares on a scratch copy of this database (``make
   fast-b-spare-trial``): 11 spares of group 18 taken in metal only, 28 nets
   routed again, 0 router markers; sign-off ``frozen`` (base layers, ports,
   pins, pin order, outline) and ``routing`` pass, with 0 cells added,
   removed, moved or resized.
+
+CI
+--
+
+``.ci/run`` on a clean clone of commit 66c6e9c with an empty home folder,
+alone on the machine, passed in 34 minutes 39 seconds (r17: 34 minutes
+19 seconds). CI's checks stop at global placement, which 1.5 shares with
+1.4, so it adds only the cell list check and its fault test (a second).
 
 The hand-off SDC check
 ----------------------
