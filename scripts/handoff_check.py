@@ -9,6 +9,10 @@ import sys
 
 BANNER = re.compile(r"OpenSTA \S+ |License GPLv3|This is free software|under certain conditions|"
                     r"This program comes with ABSOLUTELY NO WARRANTY|$")
+# What openroad says on reading the LEFs; its warnings take the plain form.
+LAYOUT_INFO = re.compile(r"\[INFO ODB-0227\] LEF file: \S+, created \d+ (layers, \d+ vias|library cells)$|"
+                         r"\[INFO ODB-0394\] Duplicate site \S+ in \S+ already seen in \S+$")
+TOOL_WARNING = re.compile(r"\[WARNING STA-(\d+)\] ")
 # The kit's Liberty files give 1212 on every read, and the SRAMs' single view
 # gives 1140 at the second corner. Neither names an SDC line.
 LIBRARY_WARNING = re.compile(r"Warning 1212: \S+/asap7sc7p5t_\w+\.lib(\.gz)? line \d+, timing group from output port\.$|"
@@ -19,12 +23,20 @@ WORST = re.compile(r"worst (\S+) (\S+) (\S+)$")
 # The corners share one session, so that the constraints pick the reference
 # pins as the hand-off SDC's generator did. Each port's slack is read from the
 # paths at its own vertex, by corner.
+# The hand-off SDC is read in plain STA, as a chip's timer would read it. The
+# constraints it was made from are timed where sign-off times them, in openroad
+# with the kit's LEFs: the clock arrival helper that they source leaves the SRAM
+# macros out of the mean only where it finds the macros' LEF masters, and in
+# plain STA it counts their clock pins as registers.
 SESSION = """\
 define_corners {corners}
 foreach {{corner libs}} {{{libs}}} {{
   foreach lib $libs {{
     read_liberty -corner $corner $lib
   }}
+}}
+foreach lef {{{lefs}}} {{
+  read_lef $lef
 }}
 read_verilog {netlist}
 link_design {top}
@@ -77,7 +89,11 @@ def liberty(platform, corner):
     return files
 
 
-def run_session(args, name, sdc):
+LEFS = ["asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
+        "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x64.lef", "fakeram_256x128.lef"]
+
+
+def run_session(args, name, sdc, reference):
     script = os.path.join(args.work, f"{name}.tcl")
     log = os.path.join(args.work, f"{name}.log")
     with open(script, "w") as handle:
@@ -85,14 +101,17 @@ def run_session(args, name, sdc):
             corners=" ".join(corner.lower() for corner in args.corners),
             libs=" ".join(f"{corner.lower()} {{{' '.join(args.liberty[corner])}}}" for corner in args.corners),
             spefs=" ".join(f"{corner.lower()} {args.spef[corner]}" for corner in args.corners),
+            lefs=" ".join(os.path.join(args.platform, "lef", lef) for lef in LEFS) if reference else "",
             netlist=args.netlist, top=args.top, sdc=sdc))
+    command = [args.openroad, "-no_init", "-no_splash", "-threads", "1", "-exit", script] if reference \
+        else [args.sta, "-no_init", "-exit", script]
     try:
-        result = subprocess.run([args.sta, "-no_init", "-exit", script], stdout=subprocess.PIPE,
+        result = subprocess.run(command, stdout=subprocess.PIPE,
                                 stderr=subprocess.STDOUT, text=True, timeout=args.timeout)
     except subprocess.TimeoutExpired:
         return None, [f"{name}: no result after {args.timeout} s"]
     except OSError as error:
-        return None, [f"{name}: cannot run {args.sta}: {error}"]
+        return None, [f"{name}: cannot run {command[0]}: {error}"]
     with open(log, "w") as handle:
         handle.write(result.stdout)
 
@@ -101,9 +120,12 @@ def run_session(args, name, sdc):
     faults = []
     stage = "start"
     for line in result.stdout.splitlines():
+        if reference:
+            line = TOOL_WARNING.sub(r"Warning \1: ", line)
         if line.startswith("handoff_check: "):
             stage = line.split()[1]
-        elif stage == "start" and (BANNER.match(line) or LIBRARY_WARNING.match(line)):
+        elif stage == "start" and (BANNER.match(line) or LIBRARY_WARNING.match(line)
+                                   or (reference and LAYOUT_INFO.match(line))):
             pass
         elif stage == "slack" and SLACK.match(line):
             port, corner, check, slack = SLACK.match(line).groups()
@@ -149,8 +171,8 @@ def compare(handoff, reference, limit):
 
 def main():
     parser = argparse.ArgumentParser(
-        description="Time the ports with the hand-off SDCs and with the constraints they were made from, "
-                    "in plain STA sessions, and compare every port's setup and hold slack.")
+        description="Time the ports with the hand-off SDCs in plain STA and with the constraints they were "
+                    "made from as sign-off times them, and compare every port's setup and hold slack.")
     parser.add_argument("--handoff", required=True, help="folder of the hand-off SDCs")
     parser.add_argument("--constraints", required=True, help="folder of the project's constraints")
     parser.add_argument("--netlist", required=True)
@@ -165,6 +187,8 @@ def main():
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=1200)
     parser.add_argument("--sta", default=os.environ.get("STA", "sta"))
+    parser.add_argument("--openroad", default=os.environ.get("OPENROAD", "openroad"),
+                        help="the timer of the reference sessions, as sign-off's")
     args = parser.parse_args()
 
     faults = []
@@ -173,6 +197,7 @@ def main():
         return 2
     args.spef = dict(item.split("=", 1) for item in args.spef)
     inputs = [args.netlist] + [args.spef.get(corner, f"(no SPEF for {corner})") for corner in args.corners]
+    inputs += [os.path.join(args.platform, "lef", lef) for lef in LEFS]
     for mode in args.modes:
         inputs += [os.path.join(args.handoff, f"{args.top}_{mode}.sdc"),
                    os.path.join(args.constraints, f"{args.top}_{mode}.sdc")]
@@ -206,7 +231,7 @@ def main():
         for mode in args.modes:
             for side, folder in (("handoff", args.handoff), ("reference", args.constraints)):
                 sdc = os.path.join(folder, f"{args.top}_{mode}.sdc")
-                sessions[mode, side] = pool.submit(run_session, args, f"{mode}_{side}", sdc)
+                sessions[mode, side] = pool.submit(run_session, args, f"{mode}_{side}", sdc, side == "reference")
     broken = False
     for mode in args.modes:
         results = {side: sessions[mode, side].result() for side in ("handoff", "reference")}
