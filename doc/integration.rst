@@ -58,7 +58,11 @@ table indices and values (a clock latency of 236.85 ps at SS against
        number against the named clock, counted from the clock pin of the
        register nearest the clock's mean arrival, so the files read in a
        plain STA session without any file of the project. The header gives
-       the mean arrivals.
+       the mean arrivals. The mean and the nearest register leave the SRAM
+       clock pins out, as sign-off's timer does; in 1.5 the SRAMs are
+       clocked about 50 ps before their drivers, and counting their pins
+       would move the mean of ``clk`` by 0.17 ps at SS and name another
+       register (r21).
    * - ``aod.v``, ``aod_ss.spef`` (build only)
      - Final netlist without taps and fill, and its parasitics. The GDS is
        ``build/flow/results/asap7/aod/base/6_final.gds``.
@@ -67,8 +71,9 @@ Checks of the views (``make handoff-check model-check abstract-check
 views-repeat``, each with a fault test, run at r08 and in ``make
 signoff``):
 
-- The hand-off SDCs give the same port slacks as ``constraints/`` at SS and
-  FF, in both modes.
+- The hand-off SDCs, read in plain STA, give the same port slacks as
+  ``constraints/`` timed as sign-off times them (openroad with the kit's
+  LEFs) at SS and FF, in both modes.
 - Each model times the ports as the flat routed block with its parasitics
   does, in the same conditions: input setup and hold, clock-to-output and
   the clock pins' latency. A model may be up to 5% of the clock's insertion

@@ -226,13 +226,22 @@ fill and macros.
      - 0
      - 46,543
      - 7,579.1
+   * - r21 release 1.5 (release runs of ``aod_metal`` and ``aod_fast_b`` in ``make signoff RELEASE=1``, same databases as r14 and r20)
+     - routed, GDS, views
+     - 0 (+29.7 at 1.2 GHz, +38.4 at 1.12 GHz)
+     - 0
+     - +12.0 and +12.1 (FF, both modes)
+     - 1 edge at global route (1.2 GHz)
+     - 0
+     - 46,543 and 52,351
+     - 7,579.1 and 8,051.6
 
 Records: ``r01_trial_three_lanes.rst``, ``r02_four_lanes_scan.rst``,
 ``r03_routing.rst``, ``r04_first_signoff.rst``, ``r05_signoff_pass.rst``,
 ``r06_clock_trunks.rst``, ``r07_frozen_rtl.rst``, ``r08_closure.rst``,
 ``r09_release.rst``, ``r10_eco.rst``, ``r11_release.rst``, ``r12_spare.rst``, ``r13_release.rst``, ``r14_metal.rst``, ``r15_release.rst``,
 ``r16_fast_placement.rst``, ``r17_fast_signoff.rst``, ``r18_release.rst``,
-``r19_fast_b_census.rst``, ``r20_fast_b_signoff.rst`` and, for the
+``r19_fast_b_census.rst``, ``r20_fast_b_signoff.rst``, ``r21_release.rst`` and, for the
 testbench,
 ``b01_mutants.rst``. From r03 on the slacks come from extracted parasitics:
 the flow's final report, or the sign-off run where the row says so.

@@ -161,6 +161,15 @@ differ by up to 1.45 ps, and the budgets move with them. Sign-off's own
 ``sdc`` and ``constrained`` checks pass. The check and the generator stay
 as they are, since releases 1.0 to 1.4 share them, and the miss is listed.
 
+Found after this run (r21): the two registers differ because the sign-off
+tool's clock arrival helper, which the mode SDCs source, leaves the SRAM
+clock pins out of the mean only in openroad, where it finds their LEF
+masters; in plain STA it counts the 13 SRAM clock pins among the 8,786
+sinks of ``clk`` (8,773 in openroad), and the SRAMs of 1.5 are clocked
+about 50 ps early. Every register's arrival was the same in both timers.
+Commit 1f76942 times the mode SDCs in openroad with the kit's LEFs, as
+sign-off does, and keeps the hand-off SDC in plain STA.
+
 What failed on the way
 ----------------------
 
