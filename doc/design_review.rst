@@ -157,7 +157,7 @@ views and tests found H-1 to H-5.
      - medium
      - The hand-off SDCs sourced a Tcl file of the sign-off tool's installation for the port budgets, which the chip team does not have.
      - The hand-off SDCs are written from the final layout with each clock's reference register named.
-     - ``make handoff-check`` (port slacks equal to those of ``constraints/`` at SS and FF) and its fault test
+     - ``make handoff-check`` (port slacks of the hand-off SDCs in plain STA equal to those of ``constraints/`` timed as sign-off times them, at SS and FF; the latter in openroad since r21) and its fault test
    * - H-2
      - medium
      - The timing models and the abstract were not compared with the layout.
