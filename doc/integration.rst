@@ -116,17 +116,17 @@ file names (``aod.lef``, ``aod_ss.lib``, ``aod_tt.lib``, ``aod_ff.lib``,
    * - 1.12 GHz
      - 1.3, ``aod_metal``
      - ``views_metal/``
-     - 1.12 GHz or slower (period 892.857 ps or longer)
+     - 100 MHz to 1.12 GHz (period 10 ns to 892.857 ps)
    * - 1.2 GHz
      - 1.5, ``aod_fast_b``
      - ``views_fast_b/``
-     - 1.2 GHz or slower (period 833.33 ps or longer)
+     - 100 MHz to 1.2 GHz (period 10 ns to 833.33 ps)
 
 To change a slot from one grade to the other, the chip team changes two
 things:
 
-- the constraint on ``clk`` at the block, to the grade's frequency or
-  slower (table above)
+- the constraint on ``clk`` at the block, to a frequency in the grade's
+  range (table above)
 - every view of the block, to the grade's folder
 
 ``bus_clk`` at 1.0 GHz, ``rng_clk`` at 100 MHz, the port budgets, scan
@@ -339,9 +339,11 @@ Resets
 - They may be applied and released in any order, alone or together, also in
   mid-traffic; the outcome for each case is in the specification (reset
   tests ``reset_core``, ``reset_ring``, ``reset_bus`` and ``reset_all``).
-- After ``rst_n`` the estimator is disabled until firmware sets
-  CTRL.enable; the tables and configuration must be loaded again only if
-  the SRAMs lost power or the chains were shifted.
+- After ``rst_n`` CONFIG and GROUPS are at their reset values (0x0088 and
+  0x00F5) and enable is clear, so firmware writes CONFIG and GROUPS again
+  before it sets CTRL.enable. Only the calibration and steering tables
+  survive ``rst_n``, as long as the SRAMs keep power and the chains were not
+  shifted.
 - With ``test_mode`` high the reset pins drive the registers directly.
 
 Firmware bring-up
@@ -354,7 +356,10 @@ Firmware bring-up
 3. Write CTRL.enable = 1. From then on every whole NDP that arrives while
    the estimator is idle gives one result.
 4. To change tables or configuration, clear CTRL.enable and wait until
-   STATUS shows neither reception, estimation nor a waiting result.
+   STATUS shows neither reception, estimation nor a waiting result. A
+   reception ends only at the next bin or at ``rst_n``. If the FFT stops in
+   the middle of an NDP, firmware applies ``rst_n`` and then writes the
+   configuration again (step 2).
 
 From release 1.3, a CTRL write with bit 1 set clears the drop total in
 STATUS without a reset, and bit 0 of the same write sets or clears enable

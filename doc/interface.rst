@@ -226,11 +226,13 @@ FFT stream
 
 The bins of one NDP arrive in the order set by ``CONFIG.ORDER`` (see the
 specification's sequence check). ``fft_ready`` is registered. It is low
-during ``rst_n`` and for the two cycles after its release, and low for one
-cycle after each accepted bin while an NDP is received (the store's
-read-modify-write takes two cycles). It is also low while the incoming tone
-group is still in the read-modify-write pipeline. Outside an NDP, and while
-bins are discarded, it stays high.
+during ``rst_n`` and for the two cycles after its release. While an NDP is
+received it is low in the cycle after each accepted bin (the store's
+read-modify-write takes two cycles), and again in the third cycle after it,
+when a new bin's read would meet that bin's write in the single-port store.
+It is also low while the incoming tone group is still in the
+read-modify-write pipeline. Outside an NDP, and while bins are discarded, it
+stays high.
 
 Result port
 -----------
@@ -322,7 +324,7 @@ For operations 0 to 3 the node replaces the answer slot with one of:
    * - ``0x0002``
      - busy: an earlier access is still in progress, and this frame has no effect
    * - ``0x0003``
-     - length error: the frame goes on past its answer slot, and has no effect
+     - length error: the frame goes on past its answer slot, also while an access is in progress, and has no effect
 
 Busy is decided at the header. A frame that ends before its answer slot has
 no effect and is forwarded unchanged. Words after the answer slot of a long
@@ -331,7 +333,9 @@ frame are forwarded unchanged.
 Poll
 ~~~~
 
-A poll frame is always answered. The outcome slot becomes:
+A poll frame is always answered. A shorter poll is answered in the slots
+it has, and words after the data slot of a longer one are forwarded
+unchanged. The outcome slot becomes:
 
 .. list-table::
    :header-rows: 1
@@ -341,7 +345,7 @@ A poll frame is always answered. The outcome slot becomes:
    * - 15:8
      - number of finished accesses since ``rng_rst_n``, modulo 256
    * - 6:4
-     - operation of the last launched access
+     - operation of the last launched access, 0 if none
    * - 2:0
      - outcome code of the last launched access
 
@@ -418,7 +422,7 @@ Registers are in the ``clk`` domain and reached only over the ring.
      - STATUS
      - read
      - 0x0000
-     - bit 0 receiving, bit 1 estimating, bit 2 result pending, bits 15:8 dropped NDPs since ``rst_n`` or the last clear (saturating at 255)
+     - bit 0 receiving (also through the drain after the last bin), bit 1 estimating, bit 2 result pending, bits 15:8 dropped NDPs since ``rst_n`` or the last clear (saturating at 255)
 
 Unused bits read 0 and are ignored on write.
 
@@ -441,8 +445,8 @@ Access rules:
 - A CONFIG write is refused when ``A`` is not 1 to 8, ``S`` is not 1, 2, 4,
   6 or 8, or ``A > S``. A GROUPS write is refused when ``G`` is 0 or above
   245.
-- A calibration write to a tone group above 255 gives bad address. Writes
-  of ID or STATUS are refused.
+- A calibration write to a tone group above 255 gives bad address, also
+  while table writes are refused. Writes of ID or STATUS are refused.
 
 Where requests meet
 -------------------

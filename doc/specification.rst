@@ -137,7 +137,7 @@ begins a new NDP, even when it arrives in the middle of another.
    * - start bin, enable set, estimator busy
      - the new NDP is discarded whole and counted once
    * - start bin, enable clear
-     - the NDP is discarded and not counted
+     - the NDP is discarded and not counted, and an NDP that was being received ends without a count
    * - receiving, expected bin
      - the bin is added; the last bin ends the NDP and starts the estimate
    * - receiving, any other bin
@@ -155,8 +155,9 @@ take cycle as busy. The drop count, STATUS and the refusal of writes keep
 the busy time defined above. After ``rst_n``, separation discards bins up to
 the first start bin. The enable bit is read at the start bin only.
 
-Each counted drop increments the drop count reported in ``res_flags`` and
-the total in the STATUS register (saturating at 255). ``res_flags`` counts
+A drop falls in the cycle after its bin is accepted. Each counted drop
+increments the drop count reported in ``res_flags`` and the total in the
+STATUS register (saturating at 255). ``res_flags`` counts
 the drops between the previous result and this one, saturating at 127: the
 count is copied into the result in the cycle in which ``res_valid`` rises and
 restarts from zero, and a drop in that same cycle counts toward the next
@@ -650,8 +651,10 @@ spare groups placed ahead of the clock tree with the lattice and mix of
 release 1.2 (15 spares and one tie cell a group), so that it can take a
 metal-only change as release 1.3 did.
 
-The chip must run ``clk`` at 1.12 GHz or slower with release 1.3 and at
-1.2 GHz or slower with release 1.5. Each grade is timed with its own views
+The chip must run ``clk`` from 100 MHz up to 1.12 GHz with release 1.3 and
+up to 1.2 GHz with release 1.5. Below 100 MHz the 40 ns minimum of a reset
+and a crossing request held for one ring cycle no longer span enough
+``clk`` edges for the synchronizers. Each grade is timed with its own views
 only (integration notes, speed grades).
 
 Modes and test
