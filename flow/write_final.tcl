@@ -11,9 +11,9 @@ set trunk_range [[$tech findRoutingLayer [$block getMinLayerForClock]] getName]-
 check_signal_wires $top $trunk_range 2.5
 
 # DEF FOR SIGN-OFF
-# The obstructions only steer the routers. Sign-off's rule check would read
-# them as metal, too close to the wide M6 and M7 straps beside the reserved
-# tracks, so the DEF leaves them out, as the stock final report does.
+# The obstructions only steer the routers and are no part of the layout, so
+# the DEF leaves them out, as the stock final report does. The GDS stream
+# drops DEF blockages in any case.
 set obstructions [$block getObstructions]
 foreach obstruction $obstructions {
   odb::dbObstruction_destroy $obstruction
