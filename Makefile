@@ -154,13 +154,14 @@ floorplan-check: place
 	scripts/test_check_floorplan.sh $(PLACED_DEF)
 
 # From a clean checkout to GDS for every release level: 1.0, the 1.1 ECO on
-# it, the 1.2 spares on that, the 1.3 metal ECO on those, and the 1.2 GHz
-# grade of releases 1.4 and 1.5. The final DEFs of 1.0 to 1.4 are compared
-# with their records. The two hand-off databases, 1.3 and 1.5, then get the
-# project's own scripts, the router's check of the reserved tracks, the
-# whole sign-off run and the drop at the M9 pins with the power that the run
-# wrote; signoff-all gives 1.0 to 1.2 and 1.4 the same. Steps run side by side, each once
-# what it needs is built (signoff/release.mk). RELEASE=1 makes every whole
+# it, the 1.2 spares on that, the 1.3 metal ECO on those, the 1.2 GHz grade
+# of releases 1.4 and 1.5, and the 1.6 metal ECO on 1.3 and on 1.5. The final
+# DEFs of 1.0 to 1.5 are compared with their records. The two hand-off
+# databases of 1.6 then get the project's own scripts, the router's check of
+# the reserved tracks, the whole sign-off run and the drop at the M9 pins
+# with the power that the run wrote; signoff-all gives 1.0 to 1.5 the same.
+# Steps run side by side, each once what it needs is built
+# (signoff/release.mk). RELEASE=1 makes every whole
 # run a release run. A failing step stops nothing, but fails the target;
 # TIMES_DIR keeps each step's log and times.
 FINAL_NETLIST ?= build/flow/results/asap7/$(TOP)/base/6_final.v
@@ -189,7 +190,8 @@ spare-design-signoff: eco-sources
 	$(SIGNOFF) run $(SPARE_CONFIG) --only lock,design --out build/signoff/spare_design
 
 # What CI runs
-check: model bench eco-bench-signoff eco-bench-faults spare-design-signoff metal-bench-signoff metal-bench-faults lanes lanes-faults synth equiv place equiv-place \
+check: model bench eco-bench-signoff eco-bench-faults spare-design-signoff metal-bench-signoff metal-bench-faults \
+  status-bench-signoff status-bench-faults fast-status-design-signoff lanes lanes-faults synth equiv place equiv-place \
   fast-sdc-check fast-sdc-check-faults fast-bench-signoff fast-synth fast-equiv-place placed-checks floorplan-check fast-floorplan-check \
   reset-x reset-x-faults slvt-share slvt-share-faults fast-b-dont-use-check fast-b-dont-use-check-faults
 
@@ -213,6 +215,7 @@ include tests/mutants/mutants.mk
 include eco/eco.mk
 include eco/spare.mk
 include eco/metal.mk
+include eco/status.mk
 include fast/fast.mk
 include fast_b/fast_b.mk
 include signoff/release.mk

@@ -37,14 +37,19 @@ fast_config = $(FAST_CONFIG)
 fast_ready := build-fast-views build-metal-views
 fast_b_config = $(FAST_B_CONFIG)
 fast_b_ready := build-fast-b-views build-metal-views
+status_config = $(STATUS_CONFIG)
+status_ready := build-status-views build-status-synth
+fast_status_config = $(FAST_STATUS_CONFIG)
+fast_status_ready := build-fast-status-views build-status-synth
 
-# make signoff signs off the two hand-off databases, release 1.3 (metal) and
-# release 1.5 (fast_b), and rebuilds 1.0 to 1.2 and 1.4 on the way to
-# compare their final DEFs with the records. SIGNOFF_ALL=1 (make
-# signoff-all) adds the whole runs and own scripts of 1.0 to 1.2 and 1.4.
-HANDOFF_LEVELS := metal fast_b
+# make signoff signs off the two hand-off databases of release 1.6, status
+# at 1.12 GHz and fast_status at 1.2 GHz, and rebuilds 1.0 to 1.5 on the way
+# to compare their final DEFs with the records. SIGNOFF_ALL=1 (make
+# signoff-all) adds the whole runs and own scripts of 1.0 to 1.5.
+HANDOFF_LEVELS := status fast_status
 OLDER_LEVELS := $(if $(SIGNOFF_ALL),aod eco spare)
-WHOLE_LEVELS := $(OLDER_LEVELS) $(if $(SIGNOFF_ALL),fast) $(HANDOFF_LEVELS)
+LATER_LEVELS := $(if $(SIGNOFF_ALL),fast metal fast_b)
+WHOLE_LEVELS := $(OLDER_LEVELS) $(LATER_LEVELS) $(HANDOFF_LEVELS)
 
 # STEPS
 # A build step that fails stops the steps after it. A check step records
@@ -78,6 +83,10 @@ $(eval $(call build_step,build-metal-synth,build-eco-synth,metal-synth))
 $(eval $(call build_step,build-metal-views,build-spare-layout,metal-views))
 $(eval $(call build_step,build-fast-layout,build-metal-synth,fast-layout))
 $(eval $(call build_step,build-fast-b-views,build-fast-layout,fast-b-views -o fast-synth))
+$(eval $(call build_step,build-status-synth,build-metal-synth,status-synth))
+$(eval $(call build_step,build-status-views,build-metal-views build-status-synth,status-views -o metal-layout))
+$(eval $(call build_step,build-fast-status-views,build-fast-b-views build-status-views,\
+  fast-status-views -o fast-b-layout -o fast-b-place -o fast-synth))
 ifdef SIGNOFF_ALL
 $(eval $(call build_step,build-fast-views,build-fast-b-views,fast-views -o fast-layout))
 $(eval $(call build_step,build-views,build-layout,views -o layout))
@@ -87,8 +96,8 @@ endif
 
 # RECORDED LAYOUTS
 # Each level's final DEF against the sum that its record gives
-$(eval $(call check_step,def-records,build-metal-views build-fast-layout,scripts/def_records.sh \
-  runs/final_defs.txt build/flow/results/asap7/aod base eco spare metal fast))
+$(eval $(call check_step,def-records,build-metal-views build-fast-b-views,scripts/def_records.sh \
+  runs/final_defs.txt build/flow/results/asap7/aod base eco spare metal fast fast_b))
 $(eval $(call check_step,def-records-faults,build-layout,env FAULT_WORK=build/checks/faults/def_records \
   tests/faults/def_records.sh))
 
@@ -102,13 +111,13 @@ in_lanes = $(foreach index,$(shell seq $(words $(2))),$(if $(filter-out -,$(word
 # A whole run at -j 4 kept its four cores busy for 91 to 103 minutes and
 # peaked at 13 to 15 GB, two side by side at 23 GB. So two run at once.
 # The 1.2 GHz run, the longest, starts first, beside the own scripts of both
-# hand-off levels; the 1.3 run starts once those have ended. With both whole
-# runs, the two levels' own scripts and their two scan builds at once, the
-# machine ran out of memory and the kernel stopped the 1.2 GHz run.
+# hand-off levels; the 1.12 GHz run starts once those have ended. With both
+# whole runs, the two levels' own scripts and their two scan builds at once,
+# the machine ran out of memory and the kernel stopped the 1.2 GHz run.
 $(foreach level,$(WHOLE_LEVELS),$(eval $(call check_step,whole-$(level),$($(level)_ready),\
   $$(SIGNOFF) run $$($(level)_config) -j $$(WHOLE_JOBS) $$(if $$(RELEASE),--release))))
-$(call in_lanes,$(WHOLE_SLOTS),$(addprefix whole-,fast_b metal $(if $(SIGNOFF_ALL),fast) $(OLDER_LEVELS)))
-release/whole-metal: | release/metal-checks release/fast_b-checks
+$(call in_lanes,$(WHOLE_SLOTS),$(addprefix whole-,fast_status status $(LATER_LEVELS) $(OLDER_LEVELS)))
+release/whole-status: | release/status-checks release/fast_status-checks
 
 # OWN SCRIPTS
 # The same set on each level, each script a step of its own. A step that
@@ -150,9 +159,29 @@ $(call check_step,$(call step_name,$(1),$(2)),\
 endef
 $(foreach level,$(OLDER_LEVELS),$(foreach step,$(OWN_STEPS) $($(level)_steps),$(eval $(call own_step,$(level),$(step)))))
 
-# Release 1.3's own scripts stand as one step, in the set that eco/metal.mk
-# gives them, and share the free jobs. Its proofs and the patched bench's
-# fault test are steps of their own, as those of release 1.1 are.
+# Release 1.6's own scripts stand as one step for each grade, in the set
+# that eco/status.mk gives them, and share the free jobs. Their proofs and
+# the patched bench's fault test are steps of their own.
+$(eval $(call check_step,status-checks,$(status_ready),\
+  $$(POOLED_MAKE) -k status-checks -o status-views -o status-layout -o metal-layout))
+$(eval $(call check_step,status-equiv,$(status_ready),\
+  $$(STEP_MAKE) status-equiv -o $$(status_RESULTS)/6_final.odb -o $$(STATUS_SYNTH_DIR)/$$(TOP).v))
+$(eval $(call check_step,status-equiv-faults,status-equiv,\
+  $$(STEP_MAKE) status-equiv-faults -o $$(status_WORK)/equiv.pass -o $$(METAL_RESULTS)/6_final.odb))
+$(eval $(call check_step,status-bench-faults,$(status_ready),$$(STEP_MAKE) status-bench-faults -o $$(STATUS_BUILD)/sources.done))
+$(eval $(call check_step,fast_status-checks,$(fast_status_ready),\
+  $$(POOLED_MAKE) -k fast-status-checks -o fast-status-views -o fast-status-layout -o fast-b-layout -o fast-b-place \
+  -o fast-synth))
+$(eval $(call check_step,fast_status-equiv,$(fast_status_ready),\
+  $$(STEP_MAKE) fast-status-equiv -o $$(fast_status_RESULTS)/6_final.odb -o $$(STATUS_SYNTH_DIR)/$$(TOP).v))
+$(eval $(call check_step,fast_status-equiv-faults,fast_status-equiv,\
+  $$(STEP_MAKE) fast-status-equiv-faults -o $$(fast_status_WORK)/equiv.pass -o fast-b-layout))
+$(eval $(call check_step,fast-pins-check,build-metal-views,$$(STEP_MAKE) fast-pins-check fast-pins-faults))
+$(eval $(call check_step,fast-spare-faults,build-fast-layout,$$(STEP_MAKE) fast-spare-faults))
+
+# Releases 1.3 and 1.5, the hand-offs before 1.6, under make signoff-all,
+# with their own scripts, proofs and the patched bench's fault test
+ifdef SIGNOFF_ALL
 $(eval $(call check_step,metal-checks,$(metal_ready),\
   $$(POOLED_MAKE) -k metal-checks -o metal-views -o metal-layout))
 $(eval $(call check_step,metal-equiv,$(metal_ready),\
@@ -160,18 +189,10 @@ $(eval $(call check_step,metal-equiv,$(metal_ready),\
 $(eval $(call check_step,metal-equiv-faults,metal-equiv,$$(STEP_MAKE) metal-equiv-faults -o $$(METAL_WORK)/equiv.pass))
 $(eval $(call check_step,metal-bench-faults,$(metal_ready),$$(STEP_MAKE) metal-bench-faults -o $$(METAL_BUILD)/sources.done))
 
-# Release 1.5's own scripts likewise, with its proof, the pins against
-# release 1.3, the generated SDC and pin table against their sources and
-# the spare groups' fault test, which 1.5 shares with release 1.4
 $(eval $(call check_step,fast_b-checks,$(fast_b_ready),\
   $$(POOLED_MAKE) -k fast-b-checks -o fast-b-views -o fast-b-layout -o fast-b-place -o fast-synth))
 $(eval $(call check_step,fast_b-equiv,$(fast_b_ready),\
   $$(STEP_MAKE) fast-b-equiv -o fast-b-layout -o fast-b-place -o fast-synth -o $$(FAST_SYNTH_DIR)/$$(TOP).v))
-$(eval $(call check_step,fast-pins-check,build-metal-views,$$(STEP_MAKE) fast-pins-check fast-pins-faults))
-$(eval $(call check_step,fast-spare-faults,build-fast-layout,$$(STEP_MAKE) fast-spare-faults))
-
-# Release 1.4's own scripts and proof, under make signoff-all
-ifdef SIGNOFF_ALL
 $(eval $(call check_step,fast-checks,$(fast_ready),\
   $$(POOLED_MAKE) -k fast-checks -o fast-views -o fast-layout -o fast-place -o fast-synth))
 $(eval $(call check_step,fast-equiv,$(fast_ready),\
@@ -182,7 +203,7 @@ endif
 # A scan build took 25 to 30 minutes on one core and held 9 GB. The steps
 # that make one (the own scripts of a hand-off level build theirs inside)
 # run one at a time.
-SCAN_STEPS := metal-checks fast_b-checks $(if $(SIGNOFF_ALL),fast-checks) $(foreach level,$(OLDER_LEVELS),$(level)-scan-shift) \
+SCAN_STEPS := status-checks fast_status-checks $(if $(SIGNOFF_ALL),metal-checks fast_b-checks fast-checks) $(foreach level,$(OLDER_LEVELS),$(level)-scan-shift) \
   $(foreach level,$(OLDER_LEVELS),$(level)-scan-shift-faults)
 $(call in_lanes,$(SCAN_LANES),$(SCAN_STEPS))
 
@@ -190,9 +211,11 @@ $(call in_lanes,$(SCAN_LANES),$(SCAN_STEPS))
 # With the power of each instance that the level's whole run wrote
 $(foreach level,$(OLDER_LEVELS),$(eval $(call check_step,$(level)-ir-feed,whole-$(level),\
   $$(STEP_MAKE) ir-feed $$($(level)_settings))))
+$(eval $(call check_step,status-ir-feed,whole-status,$$(STEP_MAKE) status-ir-feed))
+$(eval $(call check_step,fast_status-ir-feed,whole-fast_status,$$(STEP_MAKE) fast-status-ir-feed))
+ifdef SIGNOFF_ALL
 $(eval $(call check_step,metal-ir-feed,whole-metal,$$(STEP_MAKE) metal-ir-feed))
 $(eval $(call check_step,fast_b-ir-feed,whole-fast_b,$$(STEP_MAKE) fast-b-ir-feed))
-ifdef SIGNOFF_ALL
 $(eval $(call check_step,fast-ir-feed,whole-fast,$$(STEP_MAKE) fast-ir-feed))
 endif
 
