@@ -22,7 +22,7 @@ proc status_register {pattern} {
     }
   }
   if {[llength $found] != 1} {
-    utl::error ECO 180 "[llength $found] registers match $pattern, where one is expected."
+    utl::error ECO 180 "[llength $found] instances match $pattern, where one is expected."
   }
   return [lindex $found 0]
 }
@@ -147,11 +147,14 @@ proc status_nearest_copy {net point} {
 }
 
 # LAST CYCLE IN RECV
-# recv_last = (state == RECV) = state[0] & !state[1], from the QN outputs
-set state1_high [status_output [status_take inv eco_recv_state1 \
-  [dict create A [status_nearest_copy $state1_n $centre] Y new]]]
-set recv_next [status_output [status_take nor eco_recv_next \
-  [dict create A [status_nearest_copy $state0_n $centre] B $state1_high Y new]]]
+# recv_last takes state == RECV, state[0] & !state[1], and is cleared by the
+# clk domain's synchronous reset, the output of the reset synchronizer's
+# bypass cell (active high).
+set reset [[[status_register {^u_rst\.u_bypass$}] findITerm Y] getNet]
+set running [status_output [status_take nor eco_recv_running \
+  [dict create A [status_nearest_copy $state0_n $centre] B [status_nearest_copy $reset $centre] Y new]]]
+set recv_next [status_output [status_take ao21 eco_recv_next \
+  [dict create A1 $running A2 [status_nearest_copy $state1_n $centre] Y new]]]
 
 # The flop takes the clock and scan enable of the nearest register on the
 # drop or state registers' clock nets, and joins the chain just ahead of it.

@@ -79,7 +79,6 @@
       "+test=ring",
       "+test=busy",
       "+test=clear",
-      "+test=status_drop",
       "+test=reset_core",
       "+test=reset_ring",
       "+test=reset_bus",

@@ -8,15 +8,20 @@
    logic       v1;
    logic       v2;
    logic       v3;
-@@ -183,7 +184,13 @@
+@@ -176,14 +177,18 @@
+       state <= WAIT;
+       fft_ready <= 1'b0;
+       drop <= 1'b0;
++      recv_last <= 1'b0;
+     end else begin
+       state <= state_next;
+       fft_ready <= ready_next;
+       drop <= drop_now;
++      recv_last <= (state == RECV);
      end
    end
  
 -  assign receiving = (state != WAIT);
-+  always_ff @(posedge clk) begin
-+    recv_last <= (state == RECV);
-+  end
-+
 +  // A drop that ends a reception reaches the STATUS total one cycle after the state has left
 +  // RECV, so the reception still shows in that cycle.
 +  assign receiving = (state != WAIT) | (drop & recv_last);

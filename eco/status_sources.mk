@@ -46,13 +46,14 @@ status-bench: $(STATUS_BUILD)/sources.done
 	[ $$failed -eq 0 ]
 
 # FAULT TEST
-# On the release 1.3 RTL the read in the cycle after the drop shows the
-# reception ended with the old total, so test=status_drop must fail there.
+# On the release 1.3 RTL a read in the cycle of a drop that ends a reception
+# shows the reception ended with the old total, so test=clear, which ends
+# with that sweep, must fail there.
 status-bench-faults: $(STATUS_BUILD)/sources.done
 	$(call eco_file_list,$(STATUS_BENCH_DIR)/faults/release.f,$(METAL_RTL_FILES))
 	@log=$(STATUS_BENCH_DIR)/faults/release.log; \
-	if timeout $(ECO_TIMEOUT) $(BENCH_SIM) $(STATUS_BENCH_DIR)/faults/release.f +test=status_drop > $$log 2>&1; then \
-	  echo "FAIL status-bench-faults: test=status_drop passed on the release 1.3 RTL"; exit 1; fi; \
+	if timeout $(ECO_TIMEOUT) $(BENCH_SIM) $(STATUS_BENCH_DIR)/faults/release.f +test=clear > $$log 2>&1; then \
+	  echo "FAIL status-bench-faults: test=clear passed on the release 1.3 RTL"; exit 1; fi; \
 	grep -m1 'BENCH FAIL: STATUS [0-9a-f]* across a drop that ends a reception' $$log || \
-	  { echo "FAIL status-bench-faults: test=status_drop ended otherwise, see $$log"; exit 1; }
-	@echo "PASS status-bench-faults: test=status_drop failed on the release 1.3 RTL"
+	  { echo "FAIL status-bench-faults: test=clear ended otherwise, see $$log"; exit 1; }
+	@echo "PASS status-bench-faults: test=clear failed on the release 1.3 RTL at the STATUS sweep"

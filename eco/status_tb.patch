@@ -9,16 +9,16 @@
 +  // taken at one of the first eight clk edges after the ring edge that launches the read. Its
 +  // drop ends the reception, so each read must show either the reception with the old total or
 +  // no reception with the total one higher, and the sweep must see both.
-+  task automatic test_status_drop();
++  task automatic status_across_drop();
 +    logic [2:0]  code;
 +    logic [15:0] value;
 +    int unsigned launch_cycle;
 +    int          reads_before = 0;
 +    int          reads_after = 0;
 +
-+    start(1'b0);
 +    load_case("ants1");
 +    configure(1'b0);
++    write_ctrl(16'h0003);
 +    u_fft.marks = 1'b0;
 +    for (int point = 1; point <= 8; point++) begin
 +      u_fft.send(0, 2);
@@ -61,14 +61,11 @@
    task automatic test_reset_core();
      int          offsets [10] = '{-2, -1, 0, 1, 2, 3, 4, 5, 6, 8};
      logic [2:0]  codes [10];
-@@ -1937,6 +1991,10 @@
+@@ -1936,6 +1990,7 @@
+       "clear": begin
          budget = 100000;
          test_clear();
++        status_across_drop();
        end
-+      "status_drop": begin
-+        budget = 30000;
-+        test_status_drop();
-+      end
        "reset_core": begin
          budget = 90000;
-         test_reset_core();

@@ -37,14 +37,14 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The take stage's plan routes 14 nets: the outputs of the 5 spares taken,
-# the 4 register nets that gain or lose a load (state[0], state[1], the
-# inverted copy of state[1] and the drop register's output), the chain net
-# ahead of the flop, the clk leaf and scan enable nets that gain its pins, and
-# the tie nets of the 2 groups used.
+# The take stage's plan routes 15 nets: the outputs of the 5 spares taken,
+# the 5 nets that gain or lose a load (state[0], state[1], the inverted copy
+# of state[1], the drop register's output and a copy of the clk domain's
+# reset), the chain net ahead of the flop, the clk leaf and scan enable nets
+# that gain its pins, and the tie nets of the 2 groups used.
 [[goal]]
 figure = "nets_rerouted"
-max = 14
+max = 15
 
 # POWER
 # The workload's power is averaged over its NDP, from the first bin to the

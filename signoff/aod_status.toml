@@ -36,14 +36,14 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The take stage's plan routes 12 nets: the outputs of the 4 spares taken,
-# the 3 register nets that gain a load (state[0] through its buffer, state[1]
-# and the drop register's output), the chain net ahead of the flop, the clk
-# leaf and scan enable nets that gain its pins, and the tie nets of the 2
-# groups used.
+# The take stage's plan routes 13 nets: the outputs of the 4 spares taken,
+# the 4 nets that gain a load (state[0] through its buffer, state[1], the
+# drop register's output and a buffered copy of the clk domain's reset), the
+# chain net ahead of the flop, the clk leaf and scan enable nets that gain
+# its pins, and the tie nets of the 2 groups used.
 [[goal]]
 figure = "nets_rerouted"
-max = 12
+max = 13
 
 # POWER
 # The workload's power is averaged over its NDP, from the first bin to the

@@ -3,7 +3,7 @@
 
 # MEAN CLOCK ARRIVAL (ps)
 # bus_clk: SS 170.66, FF 102.04
-# clk: SS 276.42, FF 158.65
+# clk: SS 276.43, FF 158.65
 # rng_clk: SS 150.14, FF 91.37
 
 

@@ -2,9 +2,9 @@
 # Port delays count from the register clock pin nearest each clock's mean arrival at SS and FF together.
 
 # MEAN CLOCK ARRIVAL (ps)
-# bus_clk: SS 164.59, FF 96.71
+# bus_clk: SS 164.60, FF 96.72
 # clk: SS 236.85, FF 142.09
-# rng_clk: SS 146.91, FF 89.31
+# rng_clk: SS 146.90, FF 89.31
 
 # CLOCKS
 create_clock -name clk -period 892.857 [get_ports clk]
