@@ -158,7 +158,8 @@ set recv_next [status_output [status_take ao21 eco_recv_next \
 
 # The flop takes the clock and scan enable of the nearest register on the
 # drop or state registers' clock nets, and joins the chain just ahead of it.
-set flop [status_take flop eco_recv_last [dict create D $recv_next]]
+set flop [status_take flop eco_recv_last_n [dict create D $recv_next QN new]]
+set recv_last_n [status_output $flop]
 set clock_nets [lsort -unique [lmap register [list $drop $state0 $state1] {[[$register findITerm CLK] getNet] getName}]]
 set best Inf
 foreach register [spare_registers $block] {
@@ -177,8 +178,6 @@ foreach pin {CLK SE} {
   status_connect [$flop findITerm $pin] [[$successor findITerm $pin] getNet]
 }
 status_connect [$flop findITerm SI] $chain_net
-set recv_last_n [odb::dbNet_create $block eco_recv_last_n]
-status_connect [$flop findITerm QN] $recv_last_n
 status_connect $scan_in $recv_last_n
 utl::info ECO 187 "Chain: [$flop getName] on [[[$flop findITerm CLK] getNet] getName] takes its scan input from\
   [$chain_net getName] and feeds [eco_pin_name $scan_in], [format %.1f $best] um away."
