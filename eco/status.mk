@@ -84,6 +84,24 @@ $(STATUS_SYNTH_DIR)/$(TOP).v: $(STATUS_SYNTH_DIR)/inputs.sha256
 .PHONY: status-synth
 status-synth: $(STATUS_SYNTH_DIR)/$(TOP).v
 
+# The 1.2 GHz grade's netlist comes from the release 1.4 synthesis at
+# 833.33 ps, whose lane multipliers differ from those of the 1.12 GHz
+# synthesis: against that one, sign-off's equiv left 264 multiplier
+# registers undecided. Its proofs take the 1.6 RTL synthesized at 833.33 ps.
+FAST_STATUS_SYNTH_DIR := $(STATUS_BUILD)/fast_synth
+
+$(FAST_STATUS_SYNTH_DIR)/inputs.sha256: status-sources FORCE
+	$(call stamp,$(STATUS_RTL_FILES) $(FAST_SDC) tools/synth.tcl tools/tools.mk)
+
+$(FAST_STATUS_SYNTH_DIR)/$(TOP).v: $(FAST_STATUS_SYNTH_DIR)/inputs.sha256
+	printf '%s\n' $(STATUS_RTL_FILES) > $(FAST_STATUS_SYNTH_DIR)/$(TOP).f
+	$(SYNTH_RUN) $(TOP) $(FAST_STATUS_SYNTH_DIR)/$(TOP).f $(FAST_SDC) $(FAST_STATUS_SYNTH_DIR) $(LIBS) \
+	    > $(FAST_STATUS_SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(FAST_STATUS_SYNTH_DIR)/synth.log; exit 1; }
+	cat $(FAST_STATUS_SYNTH_DIR)/units.txt
+
+.PHONY: fast-status-synth
+fast-status-synth: $(FAST_STATUS_SYNTH_DIR)/$(TOP).v
+
 # EQUIVALENCE
 # Each grade's ECO netlist against the 1.6 RTL; the scan outputs are taken
 # off both sides, as the routed chains are stitched.
@@ -93,8 +111,9 @@ $(status_WORK)/equiv.pass: $(status_RESULTS)/6_final.odb $(STATUS_SYNTH_DIR)/$(T
 	$(call equiv_check,$(status_WORK)/equiv,$(status_RESULTS)/6_final.v,$(STATUS_SYNTH_DIR)/stages,scan_out)
 	touch $@
 
-$(fast_status_WORK)/equiv.pass: $(fast_status_RESULTS)/6_final.odb $(STATUS_SYNTH_DIR)/$(TOP).v tools/equiv_job.py tools/tools.mk
-	$(call equiv_check,$(fast_status_WORK)/equiv,$(fast_status_RESULTS)/6_final.v,$(STATUS_SYNTH_DIR)/stages,scan_out)
+$(fast_status_WORK)/equiv.pass: $(fast_status_RESULTS)/6_final.odb $(FAST_STATUS_SYNTH_DIR)/$(TOP).v tools/equiv_job.py \
+    tools/tools.mk
+	$(call equiv_check,$(fast_status_WORK)/equiv,$(fast_status_RESULTS)/6_final.v,$(FAST_STATUS_SYNTH_DIR)/stages,scan_out)
 	touch $@
 
 .PHONY: status-equiv fast-status-equiv status-equiv-faults fast-status-equiv-faults
@@ -235,3 +254,52 @@ status-bench-signoff: status-sources
 
 fast-status-design-signoff: status-sources
 	$(SIGNOFF) run $(FAST_STATUS_CONFIG) --only lock,design --out build/signoff/fast_status_design
+
+# ECO REGION PICTURES
+# As runs/r14_metal_region.png, from each grade's 1.6 database, with the
+# drop register marked
+STATUS_REGION_IMAGES := runs/r22_status_region.png runs/r22_fast_status_region.png
+
+.PHONY: status-region
+status-region: $(STATUS_REGION_IMAGES)
+
+runs/r22_%_region.png: build/flow/results/asap7/aod/%/6_final.def build/flow/results/asap7/aod/%/metal_plan.txt \
+    scripts/eco_region.tcl
+	@mkdir -p build/checks_$*
+	@rm -f build/checks_$*/eco_region.png
+	@QT_QPA_PLATFORM=offscreen FLOW_PLATFORM=build/flow/platform/asap7 REGION_RESULTS=build/flow/results/asap7/aod/$* \
+	  REGION_REGISTERS='u_sep.drop$$*' \
+	  REGION_IMAGE=build/checks_$*/eco_region.png timeout 600 openroad -gui -no_init -no_splash \
+	  scripts/eco_region.tcl > build/checks_$*/eco_region.log 2>&1; \
+	  if [ $$? -ne 0 ] || grep -q '^ERROR' build/checks_$*/eco_region.log || [ ! -s build/checks_$*/eco_region.png ]; then \
+	    grep '^ERROR' build/checks_$*/eco_region.log; echo "FAIL status-region: no picture, see build/checks_$*/eco_region.log"; \
+	    exit 1; fi
+	mv build/checks_$*/eco_region.png $@
+
+# NEW PATHS
+# Setup at SS and hold at FF through every spare taken, in both modes, on
+# each layout's own parasitics, one corner a session.
+STATUS_TIMING := $(foreach corner,SS FF,$(foreach mode,func shift,build/eco_status/timing_$(corner)_$(mode).rpt))
+FAST_STATUS_TIMING := $(foreach corner,SS FF,$(foreach mode,func shift,build/eco_fast_status/timing_$(corner)_$(mode).rpt))
+status_sdc_func := constraints/aod_func.sdc
+fast_status_sdc_func = $(FAST_SDC)
+
+build/eco_%/timing_SS_func.rpt build/eco_%/timing_SS_shift.rpt build/eco_%/timing_FF_func.rpt \
+    build/eco_%/timing_FF_shift.rpt: build/flow/results/asap7/aod/%/6_final.def eco/metal_timing.tcl
+	for corner in SS FF; do for mode in func shift; do \
+	  sdc=$$([ $$mode = func ] && echo $($*_sdc_func) || echo constraints/aod_shift.sdc); \
+	  FLOW_PLATFORM=build/flow/platform/asap7 CORNER=$$corner MODE=$$mode METAL_SDC=$$sdc METAL_DEF=$< \
+	    METAL_SPEF=build/flow/results/asap7/aod/$*/6_final.spef METAL_PLAN=build/flow/results/asap7/aod/$*/metal_plan.txt \
+	    openroad -no_init -no_splash -exit eco/metal_timing.tcl > build/eco_$*/timing_$${corner}_$$mode.rpt.tmp 2>&1 \
+	    || { tail -5 build/eco_$*/timing_$${corner}_$$mode.rpt.tmp; exit 1; }; \
+	  mv build/eco_$*/timing_$${corner}_$$mode.rpt.tmp build/eco_$*/timing_$${corner}_$$mode.rpt; \
+	done; done
+
+.PHONY: status-timing fast-status-timing
+status-timing: $(STATUS_TIMING)
+	@grep -h '^Worst new path' $(STATUS_TIMING)
+	@grep -h '^Path ' $(STATUS_TIMING)
+
+fast-status-timing: $(FAST_STATUS_TIMING)
+	@grep -h '^Worst new path' $(FAST_STATUS_TIMING)
+	@grep -h '^Path ' $(FAST_STATUS_TIMING)

@@ -5,9 +5,10 @@ design = "eco/status_fast_design.json"
 results = "build/flow/results/asap7/aod/fast_status"
 release = "build/flow/results/asap7/aod/fast_b"
 
-# The 1.2 GHz status ECO database against the synthesized 1.6 RTL
+# The 1.2 GHz status ECO database against the 1.6 RTL synthesized at
+# 833.33 ps, as release 1.4 synthesized the 1.3 RTL
 [files]
-synth = "build/status/synth/aod.v"
+synth = "build/status/fast_synth/aod.v"
 def = "$results/6_final.def"
 gds = "$results/6_final.gds"
 

@@ -40,7 +40,7 @@ fast_b_ready := build-fast-b-views build-metal-views
 status_config = $(STATUS_CONFIG)
 status_ready := build-status-views build-status-synth
 fast_status_config = $(FAST_STATUS_CONFIG)
-fast_status_ready := build-fast-status-views build-status-synth
+fast_status_ready := build-fast-status-views build-fast-status-synth
 
 # make signoff signs off the two hand-off databases of release 1.6, status
 # at 1.12 GHz and fast_status at 1.2 GHz, and rebuilds 1.0 to 1.5 on the way
@@ -84,6 +84,7 @@ $(eval $(call build_step,build-metal-views,build-spare-layout,metal-views))
 $(eval $(call build_step,build-fast-layout,build-metal-synth,fast-layout))
 $(eval $(call build_step,build-fast-b-views,build-fast-layout,fast-b-views -o fast-synth))
 $(eval $(call build_step,build-status-synth,build-metal-synth,status-synth))
+$(eval $(call build_step,build-fast-status-synth,build-status-synth,fast-status-synth))
 $(eval $(call build_step,build-status-views,build-metal-views build-status-synth,status-views -o metal-layout))
 $(eval $(call build_step,build-fast-status-views,build-fast-b-views build-status-views,\
   fast-status-views -o fast-b-layout -o fast-b-place -o fast-synth))
@@ -173,7 +174,7 @@ $(eval $(call check_step,fast_status-checks,$(fast_status_ready),\
   $$(POOLED_MAKE) -k fast-status-checks -o fast-status-views -o fast-status-layout -o fast-b-layout -o fast-b-place \
   -o fast-synth))
 $(eval $(call check_step,fast_status-equiv,$(fast_status_ready),\
-  $$(STEP_MAKE) fast-status-equiv -o $$(fast_status_RESULTS)/6_final.odb -o $$(STATUS_SYNTH_DIR)/$$(TOP).v))
+  $$(STEP_MAKE) fast-status-equiv -o $$(fast_status_RESULTS)/6_final.odb -o $$(FAST_STATUS_SYNTH_DIR)/$$(TOP).v))
 $(eval $(call check_step,fast_status-equiv-faults,fast_status-equiv,\
   $$(STEP_MAKE) fast-status-equiv-faults -o $$(fast_status_WORK)/equiv.pass -o fast-b-layout))
 $(eval $(call check_step,fast-pins-check,build-metal-views,$$(STEP_MAKE) fast-pins-check fast-pins-faults))
