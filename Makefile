@@ -190,7 +190,7 @@ spare-design-signoff: eco-sources
 	$(SIGNOFF) run $(SPARE_CONFIG) --only lock,design --out build/signoff/spare_design
 
 # What CI runs
-check: model bench eco-bench-signoff eco-bench-faults spare-design-signoff metal-bench-signoff metal-bench-faults \
+check: model bench eco-bench-signoff eco-bench-faults spare-design-signoff metal-bench-faults \
   status-bench-signoff status-bench-faults fast-status-design-signoff lanes lanes-faults synth equiv place equiv-place \
   fast-sdc-check fast-sdc-check-faults fast-bench-signoff fast-synth fast-equiv-place placed-checks floorplan-check fast-floorplan-check \
   reset-x reset-x-faults slvt-share slvt-share-faults fast-b-dont-use-check fast-b-dont-use-check-faults

@@ -1059,3 +1059,56 @@ cell at FF against 10 to 21 ps for BUFx2, and the repair took 447 HB2xp67,
 72 HB3xp67 and 18 HB4xp67 beside 1,622 BUFx2. The routed 1.5 database
 shows no router marker and passes the sign-off DRC deck, so the kit's hold
 buffers are reached on every pin (r20).
+
+STATUS fix from spares (release 1.6)
+------------------------------------
+
+Release 1.6 adds one register and the terms around it to separation's
+control, ``recv_last``, and makes them from spares in metal on both hand-off
+databases, the 1.12 GHz release 1.3 and the 1.2 GHz release 1.5
+(``eco/status.tcl``). The script finds its nets by query and takes each
+spare nearest the drop register, ``u_sep.drop``:
+
+- a NOR2 of ``state[0]`` (QN) and the clk domain's reset, the output of
+  ``u_rst.u_bypass``, and an AO21 with its B input left on the tie net as
+  an AND with ``state[1]`` (QN), which give ``recv_last`` its next state
+- a spare scan flop, clocked from the leaf net of the drop or state
+  registers, with the nearest register on that net as its chain successor:
+  the flop takes that register's scan input net and scan enable, and its
+  output becomes that register's scan input, so one chain grows by one
+- for the register file's loads of ``state[1]``, an OA21 where the load
+  sees ``state[1]`` low and an OAI21 where it sees it high, each with the
+  drop register's output and the new flop's output as its OR inputs
+
+Each state, drop and reset input is taken from the copy of its net behind
+buffers that has a load nearest the drop register. The 1.3 route stage then
+routes the changed nets with every other net held (``eco/metal_route.tcl``).
+Where it moves a held wire, ``eco/status_route.tcl`` names the spares beside
+the move, or, if none is, the spares on every changed net within 1 um of
+it, and the take runs again without them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - grade
+     - spares taken
+     - nets routed
+     - rounds
+   * - 1.12 GHz (``aod_status``)
+     - 4: NOR2 and AO21 and OA21 of group 19, flop of group 14 (on
+       ``clknet_leaf_84_clk``, ahead of ``u_regs.stv_we``, 7.6 um away)
+     - 13
+     - 1
+   * - 1.2 GHz (``aod_fast_status``)
+     - 5: NOR2 of group 24, AO21, OA21, OAI21 and flop of group 13 (on
+       ``clknet_leaf_86_clk``, ahead of ``u_seq.est_busy``, 26.2 um away)
+     - 15
+     - 3
+
+In the 1.2 GHz grade the first round took five spares of group 19, 7 to
+12 um from the drop register, and moved a wire of ``u_cov._01032_`` beside
+the new drop net. The second took the AO21, OA21 and OAI21 of group 13
+with two more spares of group 19, and moved a held wire near the nets of
+those two. The third took group 13's flop and group 24's NOR2, about 26 to
+31 um away; the flop lengthens its clock leaf and its chain hop by some
+26 um.

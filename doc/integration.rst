@@ -100,7 +100,9 @@ gives them. Its sign-off holds ports, pins, pin order and outline to that
 DEF, and its abstract is compared with the release 1.3 one. The two grades
 therefore have the same outline (216.000 x 155.520 um), LEF footprint,
 ports, pin shapes and pin order. Release 1.5 (``aod_fast_b``) is the
-1.2 GHz grade laid out again, and supersedes release 1.4 (below).
+1.2 GHz grade laid out again, and supersedes release 1.4 (below). Release
+1.6 supersedes both hand-offs with the same metal-only ECO on each,
+``aod_status`` at 1.12 GHz and ``aod_fast_status`` at 1.2 GHz (below).
 
 Each grade must be used with its own views. Both folders hold the same
 file names (``aod.lef``, ``aod_ss.lib``, ``aod_tt.lib``, ``aod_ff.lib``,
@@ -114,12 +116,12 @@ file names (``aod.lef``, ``aod_ss.lib``, ``aod_tt.lib``, ``aod_ff.lib``,
      - views
      - ``clk`` in the chip
    * - 1.12 GHz
-     - 1.3, ``aod_metal``
-     - ``views_metal/``
+     - 1.6, ``aod_status``
+     - ``views_status/``
      - 100 MHz to 1.12 GHz (period 10 ns to 892.857 ps)
    * - 1.2 GHz
-     - 1.5, ``aod_fast_b``
-     - ``views_fast_b/``
+     - 1.6, ``aod_fast_status``
+     - ``views_fast_status/``
      - 100 MHz to 1.2 GHz (period 10 ns to 833.33 ps)
 
 To change a slot from one grade to the other, the chip team changes two
@@ -169,6 +171,17 @@ inputs, and the longer feeds load the upper trunk. This is inside the block
 and is carried by its timing models, but a chip-level timing run that
 treats the SRAMs' clock as the registers' would be wrong. ``bus_clk`` and
 ``rng_clk`` are within 3.4 ps of their 1.4 values.
+
+Release 1.6 changes the STATUS register in one case, a read in the cycle
+of a drop that ends a reception (interface specification), and firmware
+needs no change for it. Each grade's 1.6 layout is its release 1.3 or 1.5
+layout with five or fewer spare cells connected in metal and vias, so
+ports, pin shapes, pin order, outline, placement and the clock tree's cells
+are unchanged; one register joins a ``clk`` leaf net and one scan chain. A
+slot takes 1.6 by swapping every view for those of ``views_status/`` or
+``views_fast_status/``. The mean clock arrivals in the hand-off SDCs are
+those of 1.3 and 1.5 to within 0.01 ps, so the chip's tree needs no change.
+The 1.3 and 1.5 views stay in the repository for the record only.
 
 The views of the two grades must not be mixed. The 1.12 GHz timing models
 and SDCs describe a different layout from the 1.2 GHz one, and must not be

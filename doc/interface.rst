@@ -211,10 +211,11 @@ The block comes in two speed grades with different ``clk`` periods:
      - release
      - ``clk`` period
    * - 1.12 GHz
-     - 1.3 (``aod_metal``)
+     - 1.6 (``aod_status``), superseding 1.3 (``aod_metal``)
      - 892.857 ps
    * - 1.2 GHz
-     - 1.5 (``aod_fast_b``), superseding 1.4 (``aod_fast``)
+     - 1.6 (``aod_fast_status``), superseding 1.5 (``aod_fast_b``) and 1.4
+       (``aod_fast``)
      - 833.33 ps
 
 The ports, pin shapes and pin order of the two grades are identical, and so
@@ -460,7 +461,11 @@ Where requests meet
   1.0 the estimator was still busy, so the NDP was discarded and counted
   toward the next result.
 - STATUS read and a drop in the same cycle: the read returns the value from
-  before the cycle.
+  before the cycle. Where the drop ends a reception, bit 0 falls at the end
+  of that cycle, together with the count, so the read shows the reception
+  and the old total (from release 1.6). In releases 1.0 to 1.5 bit 0 fell a
+  cycle earlier, and a read in the drop's cycle showed no reception with
+  the old total.
 - Clear of the drop total and a drop in the same cycle (release 1.3): the
   drop is counted, so the total reads 1 afterwards. A clear of a saturated
   total gives 0, or 1 with a drop in its cycle.

@@ -12,8 +12,8 @@ elevation, peak power and flags) leaves on a valid/ready port to the
 location engine.
 
 The block is one flat level, ``aod``, on ASAP7, with the core clock at
-1.12 GHz in release 1.3 and at 1.2 GHz in releases 1.4 and 1.5 (see speed grades
-below). Ports, registers and the ring protocol are given in the interface
+1.12 GHz in releases 1.3 and 1.6 and at 1.2 GHz in releases 1.4 to 1.6 (see
+speed grades below). Ports, registers and the ring protocol are given in the interface
 specification, and the outline, macro plan, pins and grid in the floorplan
 document. This document gives the function, the number formats, the
 schedule, the size, clocking and resets, and test.
@@ -545,8 +545,8 @@ Clocks and resets
      - period
      - contents
    * - ``clk``
-     - 892.857 ps (1.12 GHz) in release 1.3, 833.33 ps (1.2 GHz) in
-       releases 1.4 and 1.5
+     - 892.857 ps (1.12 GHz) in releases 1.3 and 1.6, 833.33 ps (1.2 GHz)
+       in releases 1.4 to 1.6
      - the estimator and all 13 SRAMs
    * - ``bus_clk``
      - 1000 ps
@@ -604,15 +604,19 @@ at 1.2 GHz, for a chip variant whose receive path runs at 15 times the
 Release 1.5 (``aod_fast_b``) lays the 1.2 GHz grade out again from the
 release 1.4 netlist and placement, with its hold repaired differently, and
 supersedes release 1.4 as that grade's hand-off. Its function, RTL,
-constraints and cycle counts are those of release 1.4, unchanged, so this
-section holds for both.
+constraints and cycle counts are those of release 1.4, unchanged. Release
+1.6 makes one RTL change in both grades, the STATUS read in the cycle of a
+drop that ends a reception (interface specification, where requests meet),
+as the same metal-only ECO on each: ``aod_status`` on the release 1.3
+database and ``aod_fast_status`` on the release 1.5 database. The table
+gives the grades as release 1.6 hands them off.
 
 .. list-table::
    :header-rows: 1
 
    * - item
-     - 1.12 GHz grade (release 1.3)
-     - 1.2 GHz grade (release 1.5)
+     - 1.12 GHz grade (``aod_status``)
+     - 1.2 GHz grade (``aod_fast_status``)
    * - ``clk`` period
      - 892.857 ps
      - 833.33 ps
@@ -625,19 +629,21 @@ section holds for both.
      - 3 mW (256x64), 5 mW (256x128)
      - 3.22 mW and 5.36 mW, the 1.12 GHz values scaled by 15/14
    * - layout
-     - metal ECO on the release 1.2 database
-     - new layout of the release 1.4 netlist and placement, which release
-       1.4 synthesized from the release 1.3 RTL
+     - metal ECO on the release 1.3 database, itself a metal ECO on the
+       release 1.2 database
+     - metal ECO on the release 1.5 database, a new layout of the release
+       1.4 netlist and placement, which release 1.4 synthesized from the
+       release 1.3 RTL
    * - hand-off views
-     - ``views_metal/``
-     - ``views_fast_b/``
+     - ``views_status/``
+     - ``views_fast_status/``
 
 The timing views at SS, TT and FF, the hand-off SDCs and the inside of the
 layout (placement, routing, cell count and SLVT share) differ as well. The
 two grades have in common:
 
-- the function and the RTL of release 1.3 (``rtl/`` with the release 1.1
-  and 1.3 patches)
+- the function and the RTL of release 1.6 (``rtl/`` with the release 1.1,
+  1.3 and 1.6 patches)
 - the schedule and every latency in ``clk`` cycles
 - the ports, pin shapes and pin order, the outline of 216.000 x 155.520 um
   and the LEF footprint
@@ -649,10 +655,10 @@ The estimate measured in the schedule section therefore holds for both
 grades in cycles, and takes 7% less time at 1.2 GHz. The 1.2 GHz grade has
 spare groups placed ahead of the clock tree with the lattice and mix of
 release 1.2 (15 spares and one tie cell a group), so that it can take a
-metal-only change as release 1.3 did.
+metal-only change, as it did in release 1.6.
 
-The chip must run ``clk`` from 100 MHz up to 1.12 GHz with release 1.3 and
-up to 1.2 GHz with release 1.5. Below 100 MHz the 40 ns minimum of a reset
+The chip must run ``clk`` from 100 MHz up to 1.12 GHz with the 1.12 GHz
+grade and up to 1.2 GHz with the 1.2 GHz grade. Below 100 MHz the 40 ns minimum of a reset
 and a crossing request held for one ring cycle no longer span enough
 ``clk`` edges for the synchronizers. Each grade is timed with its own views
 only (integration notes, speed grades).

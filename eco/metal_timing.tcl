@@ -1,5 +1,5 @@
-# Paths through each spare taken by the release 1.3 ECO, at one corner and
-# one mode, on the layout's own parasitics: setup at SS, hold at FF.
+# Paths through each spare taken by a metal ECO, at one corner and one mode,
+# on the layout's own parasitics: setup at SS, hold at FF.
 set platform $::env(FLOW_PLATFORM)
 set corner $::env(CORNER)
 foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_{L,SL}VT_${corner}_*.lib* \
@@ -22,9 +22,10 @@ set stream [open $::env(METAL_PLAN)]
 set worst Inf
 while {[gets $stream line] >= 0} {
   lassign $line name master role
-  set paths [find_timing_paths -path_delay $check -through [get_pins $name/Y] -group_path_count 1]
+  set output [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  set paths [find_timing_paths -path_delay $check -through $output -group_path_count 1]
   if {[llength $paths] == 0} {
-    error "no $check path through $name/Y"
+    error "no $check path through [get_full_name $output]"
   }
   set path [lindex $paths 0]
   set slack [get_property $path slack]
@@ -32,12 +33,12 @@ while {[gets $stream line] >= 0} {
   puts [format "Path %-18s %-17s %s %s %-4s slack %7.1f ps at %s" $name $role $::env(MODE) $corner $check $slack $endpoint]
   if {$slack < $worst} {
     set worst $slack
-    set worst_name $name
+    set worst_output $output
   }
 }
 close $stream
-puts [format "Worst new path: %.1f ps through %s" $worst $worst_name]
-report_checks -path_delay $check -through [get_pins $worst_name/Y] -fields {slew capacitance fanout} -digits 1
+puts [format "Worst new path: %.1f ps through %s" $worst [get_full_name $worst_output]]
+report_checks -path_delay $check -through $worst_output -fields {slew capacitance fanout} -digits 1
 
 # WHOLE DESIGN
 report_worst_slack -$check -digits 1

@@ -235,21 +235,32 @@ fill and macros.
      - 0
      - 46,543 and 52,351
      - 7,579.1 and 8,051.6
+   * - r22 release 1.6, metal ECO on the 1.3 and 1.5 databases (sign-off, SIGNOFF PASS ``aod_status`` and ``aod_fast_status``)
+     - routed, GDS, views
+     - 0 (+38.4 at 1.12 GHz, +29.7 at 1.2 GHz)
+     - 0
+     - +12.1 and +12.0 (FF, both modes)
+     - not rerouted (13 and 15 nets routed in the detailed router only)
+     - 0
+     - 52,351 and 46,543
+     - 8,051.6 and 7,579.1
 
 Records: ``r01_trial_three_lanes.rst``, ``r02_four_lanes_scan.rst``,
 ``r03_routing.rst``, ``r04_first_signoff.rst``, ``r05_signoff_pass.rst``,
 ``r06_clock_trunks.rst``, ``r07_frozen_rtl.rst``, ``r08_closure.rst``,
 ``r09_release.rst``, ``r10_eco.rst``, ``r11_release.rst``, ``r12_spare.rst``, ``r13_release.rst``, ``r14_metal.rst``, ``r15_release.rst``,
 ``r16_fast_placement.rst``, ``r17_fast_signoff.rst``, ``r18_release.rst``,
-``r19_fast_b_census.rst``, ``r20_fast_b_signoff.rst``, ``r21_release.rst`` and, for the
+``r19_fast_b_census.rst``, ``r20_fast_b_signoff.rst``, ``r21_release.rst``, ``r22_status.rst`` and, for the
 testbench,
 ``b01_mutants.rst``. From r03 on the slacks come from extracted parasitics:
 the flow's final report, or the sign-off run where the row says so.
 ``runs/signoff.csv`` holds the figures of the last recorded sign-off run
 of each configuration (``aod`` from r08, ``aod_eco`` from r10, ``aod_spare``
 from r12, ``aod_metal`` from r14, ``aod_fast`` from r17, ``aod_fast_b``
-from r20).
+from r20, ``aod_status`` and ``aod_fast_status`` from r22).
 ``aod_routed.png`` is the routed layout of r08, which r09 released;
 ``r14_metal_region.png`` the region of the release 1.3 ECO (r14);
 ``r17_fast_routed.png`` the 1.2 GHz layout of r17;
-``r20_fast_b_routed.png`` the recovered 1.2 GHz layout of r20.
+``r20_fast_b_routed.png`` the recovered 1.2 GHz layout of r20;
+``r22_status_region.png`` and ``r22_fast_status_region.png`` the regions
+of the release 1.6 ECO on each grade (r22).

@@ -75,6 +75,25 @@ aod_fast_b,setup_slack_ns,0.029657
 aod_fast_b,synth_cells,38777
 aod_fast_b,timed_endpoints,49968
 aod_fast_b,wire_length_um,460758
+aod_fast_status,bench_beamscan_cycles,4608
+aod_fast_status,bench_estimate_cycles,13558
+aod_fast_status,bench_lanes,4
+aod_fast_status,bench_ndp_start_ns,139141
+aod_fast_status,bench_result_end_ns,153719
+aod_fast_status,cell_area_um2,7579.12
+aod_fast_status,core_area_um2,32006
+aod_fast_status,die_area_um2,33592.3
+aod_fast_status,estimate_cycles_at_3_lanes,15094
+aod_fast_status,excepted_endpoints,21707
+aod_fast_status,exceptions,27
+aod_fast_status,hold_slack_ns,0.011985
+aod_fast_status,max_delays_ns,11.8333
+aod_fast_status,period_ns,0.83333
+aod_fast_status,power_mw,99.5312
+aod_fast_status,setup_slack_ns,0.029657
+aod_fast_status,synth_cells,38979
+aod_fast_status,timed_endpoints,49973
+aod_fast_status,wire_length_um,460991
 aod_metal,bench_beamscan_cycles,4608
 aod_metal,bench_estimate_cycles,13558
 aod_metal,bench_lanes,4
@@ -113,3 +132,22 @@ aod_spare,setup_slack_ns,0.038437
 aod_spare,synth_cells,39112
 aod_spare,timed_endpoints,49968
 aod_spare,wire_length_um,441621
+aod_status,bench_beamscan_cycles,4608
+aod_status,bench_estimate_cycles,13558
+aod_status,bench_lanes,4
+aod_status,bench_ndp_start_ns,139141
+aod_status,bench_result_end_ns,154732
+aod_status,cell_area_um2,8051.57
+aod_status,core_area_um2,32006
+aod_status,die_area_um2,33592.3
+aod_status,estimate_cycles_at_3_lanes,15094
+aod_status,excepted_endpoints,21707
+aod_status,exceptions,27
+aod_status,hold_slack_ns,0.012077
+aod_status,max_delays_ns,11.8929
+aod_status,period_ns,0.892857
+aod_status,power_mw,93.2207
+aod_status,setup_slack_ns,0.03844
+aod_status,synth_cells,39103
+aod_status,timed_endpoints,49973
+aod_status,wire_length_um,442336
