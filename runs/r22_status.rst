@@ -181,6 +181,15 @@ minutes (verdict lines in ``tools/``). The fault tests, which compare the
 they should. Sign-off's own ``equiv`` and ``rtl`` checks pass on both
 netlists.
 
+CI
+--
+
+``.ci/run`` on a clean clone of 5a13ff0 with an empty home folder and an
+environment holding only PATH and HOME returned exit status 0 in 13 minutes
+6 seconds, with ``status-bench-faults`` passing and the lock, design and
+bench checks of ``aod_status`` and the lock and design checks of
+``aod_fast_status`` passing (SIGNOFF PARTIAL, as ``--only`` gives).
+
 Not done
 --------
 
