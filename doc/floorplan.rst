@@ -1075,7 +1075,8 @@ spare nearest the drop register, ``u_sep.drop``:
 - a spare scan flop, clocked from the leaf net of the drop or state
   registers, with the nearest register on that net as its chain successor:
   the flop takes that register's scan input net and scan enable, and its
-  output becomes that register's scan input, so one chain grows by one
+  output becomes that register's scan input (the integration notes, Scan,
+  give each grade's chain lengths)
 - for the register file's loads of ``state[1]``, an OA21 where the load
   sees ``state[1]`` low and an OAI21 where it sees it high, each with the
   drop register's output and the new flop's output as its OR inputs

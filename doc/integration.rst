@@ -385,33 +385,63 @@ Scan
 ----
 
 In scan shift all three clocks run at 100 MHz, ``test_mode`` is 1 and
-``scan_en`` selects shift. The 16 chains each stay in one clock domain:
+``scan_en`` selects shift. The 16 chains each stay in one clock domain.
+Their lengths in each grade's release 1.6 database, from the chain report
+traced from that database's final netlist (``make status-chains`` and
+``make fast-status-chains``, run r22), are:
 
 .. list-table::
    :header-rows: 1
 
    * - chains
      - clock
-     - flops each
-   * - 0 to 8
+     - flops each, 1.12 GHz (``aod_status``)
+     - flops each, 1.2 GHz (``aod_fast_status``)
+   * - 0, 1
      - ``clk``
+     - 627
+     - 627
+   * - 2
+     - ``clk``
+     - 628
+     - 627
+   * - 3
+     - ``clk``
+     - 627
+     - 627
+   * - 4
+     - ``clk``
+     - 627
+     - 628
+   * - 5 to 8
+     - ``clk``
+     - 627
      - 627
    * - 9 to 13
      - ``clk``
      - 626
+     - 626
    * - 14
      - ``bus_clk``
+     - 259
      - 259
    * - 15
      - ``rng_clk``
      - 301
+     - 301
 
-The scan flops have only an inverting output, and each feeds the next scan
-input, so a chain of odd length gives its input back inverted. Chain lengths
-are from the flow's chain report at run r08; a chain that ends on a
-synchronizer's first stage is avoided. A shift leaves every register and
-the SRAM contents undefined, so the resets must follow and the tables be
-written again. The tester holds the functional inputs during shift.
+Each grade has 9,334 flops on its chains; the tied spare flops are on no
+chain. The scan flops have only an inverting output, and each feeds the
+next scan input, so ``scan_in[k]`` appears at ``scan_out[k]`` after as many
+rising edges as chain k has flops, inverted when that number is odd. Chains
+of 627, 259 and 301 flops give their input back inverted, chains of 626 and
+628 flops give it back as it went in: chain 2 of the 1.12 GHz grade and
+chain 4 of the 1.2 GHz grade after 628 edges. The scan shift simulation of
+each 1.6 netlist shifts a pattern through every chain at these lengths and
+parities (run r22). No chain of either report ends on a synchronizer's
+first stage. A shift leaves every register and the SRAM contents undefined,
+so the resets must follow and the tables be written again. The tester holds
+the functional inputs during shift.
 
 Weak points
 -----------

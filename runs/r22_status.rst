@@ -162,6 +162,24 @@ spare inventory (670 free, 5 taken). The free spares of the OAI21, AO21
 and OA21 now lie up to 34.0 to 36.0 um from some registers of the
 correlation unit (a warning).
 
+Chain lengths from the two chain reports (``make status-chains`` and
+``fast-status-chains``, ``scripts/chain_report.py`` on each final
+netlist), flops on each chain; the scan shift simulation passed every
+chain at these lengths:
+
+=============== ========= ================== ==================
+chains          clock     1.12 GHz           1.2 GHz
+=============== ========= ================== ==================
+0, 1            clk       627                627
+2               clk       628                627
+3               clk       627                627
+4               clk       627                628
+5 to 8          clk       627                627
+9 to 13         clk       626                626
+14              bus_clk   259                259
+15              rng_clk   301                301
+=============== ========= ================== ==================
+
 The drop at the M9 straps with each run's power (``make status-ir-feed``,
 ``fast-status-ir-feed``, with their fault tests): 5.06 mV VDD and 5.36 mV
 VSS at 1.12 GHz, 5.23 mV and 6.07 mV at 1.2 GHz, as on 1.3 and 1.5.
